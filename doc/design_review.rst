@@ -1,0 +1,213 @@
+=============
+Design review
+=============
+
+The plan was read against the specification before any design work. Every
+fault below was shown with a concrete case worked through by hand, and the plan
+was changed to fix it. A run named ``test=NAME`` is a run of the top-level
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An AHB write or read in the first ``hclk`` cycle after ``hresetn``
+       rose was answered OKAY and lost, because a two-flop reset synchronizer
+       still held the register file in reset. An ENABLE written then left the
+       core disabled.
+     - serious
+     - ``hresetn`` is used as the fabric releases it. It resets the register
+       file directly and is timed as an AHB input.
+     - ``test=hreset``, with a write and a read in the first cycle after the
+       reset ends
+   * - 2
+     - The port flops entered reset together with the logic behind them, so a
+       beat offered at the edge where the core reset took effect was taken and
+       lost, and ``pb_valid`` was still high at that edge.
+     - serious
+     - ``vin_ready``, ``tin_ready`` and ``pb_valid`` enter reset one cycle
+       early and leave it with the logic behind them.
+     - ``test=core_reset``, with beats offered every cycle, a beat in the
+       first cycle after the reset, and an assertion that no beat moves during
+       it
+   * - 3
+     - With toggle handshakes, ``hresetn`` alone reset the ``hclk`` side.
+       Whether the core then saw a send depended on the parity of earlier
+       writes, and a reset one cycle after a send let the core capture a mix
+       of old and reset bits.
+     - serious
+     - Four-phase handshakes with held data, which a reset leaves idle. The
+       core ignores the channel while ``hresetn`` is low, and the reset values
+       are sent once after it.
+     - ``test=hreset``, after an odd and an even number of writes and one
+       cycle after a write, with the core's configuration checked each time
+   * - 4
+     - Registering every input first ruled out a zero-wait AHB read, and a
+       registered ``pb_ready`` halves the output rate or drops a beat when it
+       falls.
+     - serious
+     - Two budgeted input paths, the AHB address-phase decode into the
+       data-phase registers and ``pb_ready`` into the select of a two-entry
+       skid register.
+     - ``test=stalls`` (random ``pb_ready``, every beat checked once),
+       ``test=saturate``, ``test=ahb`` (back-to-back transfers)
+   * - 5
+     - The output FIFO moved beats in pairs. A block with an odd number of
+       FIFO beats left its last beat waiting for a partner, the frame was
+       never released, and traffic hung at its end.
+     - serious
+     - Every beat moves on its own, and a lone beat is written to or read from
+       its own macro.
+     - ``test=tail``, ending on an odd FIFO beat count and with a lone block of
+       1 vertex and 1 triangle, under the watchdog
+   * - 6
+     - With reads in alternate cycles and two-beat staging, the FIFO gave at
+       most half a beat per cycle. A full block of 144 FIFO beats took 288
+       cycles.
+     - serious
+     - One read per cycle with priority, a one-beat staging register for a
+       write that meets a read on its macro, and a bypass while the queue is
+       nearly empty.
+     - ``test=saturate`` (``out_idle_cycles``) and ``test=workload``
+       (``block_interval_cycles``)
+   * - 7
+     - Stalling every lane whenever any lane's buffer was full cost 8 cycles
+       at the end of each pass, so a block of 4 vertices and 128 all-tile
+       triangles took 264 cycles.
+     - serious
+     - The broadcast stalls only when a lane could make a beat that it has no
+       room for, computed a cycle ahead from registered state.
+     - ``test=workload``, whose blocks are this case
+   * - 8
+     - Rows of five macros with 20 um channels were 236 um long from x = 59 um
+       and ended 2 um past the east edge of the 293 um outline.
+     - serious
+     - 15 um channels, rows of 221 um flush with the east edge, and the west
+       column takes the rest. If the rows need more, they are rearranged and
+       the utilization stays.
+     - the floorplan check in CI and the first placed run
+   * - 9
+     - Filling all 64 shadow entries of 8 lanes takes 64 cycles, longer than a
+       pass of a block with fewer than 64 triangles, so such passes were not
+       back to back.
+     - minor
+     - Only the groups in use are filled, and the pass length is stated as
+       max(N, ``NUM_LANES`` x G).
+     - ``test=workload``, a phase of blocks with 64 vertices and 40 triangles
+       held to the stated pass length
+   * - 10
+     - A 60 ps early SRAM clock shrinks to about 30 ps at FF while the macros
+       need 55 ps of hold at every corner, so hold buffers came back on 1,100
+       to 3,300 macro inputs. The count of macro inputs was also wrong (about
+       3,300, not 5,200).
+     - minor
+     - The offset is sized at FF. The hold that it leaves is repaired with
+       delay cells in the channels, and those are counted.
+     - the first clock-tree run, with hold at FF on macro inputs and the
+       number of hold cells
+   * - 11
+     - About 3,300 wires (four 256-bit pair buses and eight 283-bit index
+       buses) met at the east column and took about 63 % of the M4 and M6
+       tracks where the lanes are densest.
+     - minor
+     - The pairs of a row merge in its second channel, and each column of four
+       lanes shares a distributed index multiplexer, so two vertex buses and
+       two index buses run east.
+     - the first global route, with overflow and the congestion map at the
+       east column
+
+The same reading found these sound: the index and header beat widths, the
+keep-RAM addressing, the union unit's rate, the sharing of the keep RAM's read
+port, frame occupancy, the port budgets, the keep-out's size and place, the pin
+counts per edge, macro power, the crossing bound and the scan plan.
+
+Second reading
+==============
+
+A second reading of the plan found six more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Every frame is full and the lanes are the bottleneck. The oldest block
+       has 3 vertices and 128 triangles, of which 0 to 13 cover all tiles and
+       the rest only tile 0. In its second pass every lane finishes after
+       triangle 13, so the frame's count reached zero at about cycle 35 and the
+       frame went to the next block. The ingress then wrote the triangle RAM
+       while the broadcast still read triangles 35 to 127.
+     - serious
+     - The lane part of a tile counts as written only at the end of its pass,
+       after the pass's last triangle has been read, so a frame is held until
+       its last read.
+     - ``test=frames``
+   * - 13
+     - A block with V = 8 follows one that kept all 64 vertices, and its
+       triangle (0, 1, 40) is alone in its tile. Only the first group of the
+       shadow table was filled, so index 40 was remapped through the stale
+       entry 40 instead of to 2.
+     - minor (malformed blocks only)
+     - The fill covers the groups up to the highest kept index, indices at or
+       above V included, and that count G sets the pass length.
+     - ``test=malformed``
+   * - 14
+     - ``hresetn`` fell 1.25 ns after a configuration send. The register file
+       cleared its registers at the next ``hclk`` edge, 0.1 ns before the core
+       captured the held data, so the core took some bits old and some reset
+       and kept that ``OUT_BASE`` through the reset. Status data had the same
+       fault under a core reset. Zero-delay simulation and the max-delay check
+       both passed.
+     - serious
+     - The held data is not cleared by the sender's reset and changes only
+       while the channel is idle. The sender loads new data only after it has
+       seen the acknowledge low.
+     - an assertion in every run that held data is stable while its channel
+       is busy, and ``test=hreset`` with the reset one cycle after a write
+   * - 15
+     - Every send carries both ``CTRL`` and ``OUT_BASE``. If every send
+       reloaded the write address, clearing and setting ENABLE after five
+       blocks made block 6 overwrite block 1. If only a changed value reloaded
+       it, software could not restart at the same base. A register-file reset
+       during a half-received block could move that block to the reset
+       address.
+     - serious
+     - A restart flag marks an ``OUT_BASE`` write and the end of a
+       register-file reset. The write address is loaded only on a restart or
+       after a core reset, from the next block whose first beat is taken,
+       never for a block already started. A ``CTRL`` write alone never moves
+       it.
+     - ``test=restart``
+   * - 16
+     - ``OUT_BASE`` holds A, and the master writes B and reads ``OUT_BASE``
+       in the next transfer. The read's address phase overlaps the write's
+       data phase, so ``hrdata`` was loaded from the register at the same
+       edge that stored B, and the read returned A. A read-modify-write of
+       ``CTRL`` could restore an old ENABLE.
+     - serious
+     - A read whose address phase meets a write's data phase to the same
+       register is answered from ``hwdata``.
+     - ``test=ahb``, with reads right after writes to every writable
+       register
+   * - 17
+     - The core had taken all of block n's vertices and 60 of its triangles
+       when ``core_rst_n`` pulsed while the geometry pipe kept sending. The
+       core then joined block n+1's vertices with block n's remaining
+       triangles, and every later block was paired wrongly, since the streams
+       mark only the last beat.
+     - serious
+     - An interface rule: ``core_rst_n`` also resets the geometry pipe's two
+       senders, and both streams restart with the first beat of one block.
+       The core cannot realign the streams itself.
+     - ``test=core_reset``, whose senders restart at a block boundary

@@ -1,0 +1,567 @@
+==============
+Nampa-PBC plan
+==============
+
+Nampa-PBC is the parameter-buffer compactor of one GPU tiling unit. It takes
+blocks of transformed geometry from the geometry pipe, finds which of the 16
+tiles of the block's 4 x 4-tile window each triangle touches, and writes one
+compacted record per tile to the parameter-buffer writer. A record holds only
+the vertices that its tile uses, and the tile's triangles with their indices
+renumbered densely.
+
+The design is one flat level, ``nampa_pbc``, built in the ASAP7 PDK for
+1.067 GHz (0.937 ns) at the slow corner (SS, 0.63 V, 100 C). It has about
+50,000 placed standard cells and 19 SRAM macros. You will find the behaviour at
+the ports and registers, with the data formats, in the Interface specification.
+
+Units and pipeline
+==================
+
+A block is written into a free frame as it arrives. The union unit marks which
+tiles use each vertex, and at the end of the block writes one keep vector per
+tile to the keep RAM. The frame allocator then queues the block twice, once
+for the passes and once for the gather. In a pass every lane takes one tile,
+and the broadcast reads the block's triangles from its triangle frame, one per
+cycle, to all lanes in lockstep. The gather writes each tile's header and
+vertex beats into the output FIFO, and the arbiter merges them with the lanes'
+index beats onto the output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 50 16
+
+   * - Unit
+     - Module
+     - Job
+     - Rate
+   * - Ingress
+     - ``pbc_ingress``
+     - Takes ``vin_*`` and ``tin_*`` beats into the block's frame and detects
+       the end of the block (both last beats taken)
+     - 1 vertex and 1 triangle per cycle
+   * - Union unit
+     - ``pbc_union``
+     - Tests each triangle against the 16 tiles, ORs the hits into 64
+       per-vertex tile masks (1,024 flops), counts each tile's triangles, and
+       writes the 16 keep vectors at the end of the block
+     - 1 triangle per cycle, then 16 cycles of copy-out
+   * - Prefix-sum unit
+     - ``pbc_prefix_sum``
+     - Dense index of every kept vertex of a tile, the record layout of the
+       block, and the fill of the lanes' shadow remap tables
+     - 8 entries per cycle
+   * - Broadcast
+     - ``pbc_broadcast``
+     - Reads the pass's triangles and sends one record per cycle to all lanes
+     - 1 triangle per cycle
+   * - Tile lanes
+     - ``pbc_lane`` x ``NUM_LANES``
+     - Box filter, three 64-entry remap lookups, packing of triples into index
+       beats
+     - 1 triangle per cycle each
+   * - Gather unit
+     - ``pbc_gather``
+     - Walks a tile's keep vector, reads the kept vertices, writes header and
+       vertex beats into the output FIFO
+     - 1 beat per cycle
+   * - Arbiter
+     - ``pbc_arbiter``
+     - Output FIFO control and round robin over the FIFO and the two index
+       buses onto ``pb_*``
+     - 1 beat per cycle
+   * - Frame allocator
+     - ``pbc_frame_alloc``
+     - Gives a free frame to each new block, counts the parts still to be
+       written, releases the frame at zero
+     - 1 allocation and 1 release per cycle
+   * - Register file
+     - ``pbc_regs``
+     - AHB-Lite slave on ``hclk`` with ``CTRL``, ``OUT_BASE`` and the status
+       counts
+     - no wait state
+   * - Crossings
+     - ``pbc_cdc``
+     - Configuration into ``core_clk``, status counts out to ``hclk``
+     -
+
+Passes
+------
+
+A pass gives one lane to each tile, so a block needs ceil(16 / ``NUM_LANES``)
+passes. Each lane holds an active and a shadow remap table of 64 entries of 6
+bits. While a pass runs, the prefix-sum unit fills the shadow tables for the
+next pass, 8 entries per cycle. It fills only the G groups of 8 entries up to
+the highest index that the block keeps, counting indices at or above the
+block's vertex count V. A pass of N triangles therefore takes
+max(N, ``NUM_LANES`` x G) cycles. With 8 lanes a full block takes two passes
+of 128 cycles, so a block enters every 256 cycles.
+
+A lane has three stages and a buffer. L0 registers the broadcast record, L1
+does the box test and the three lookups, and L2 packs triples into a 252-bit
+accumulator. A two-beat buffer holds finished index beats with their
+addresses. A lane makes at most one beat per 14 kept triangles, plus one
+partial beat at the end of a pass.
+
+The broadcast stalls all lanes only when a lane could otherwise make a beat
+that it has no room for. The stall is computed a cycle ahead from registered
+lane state, so that it never crosses the block in one cycle. With the
+arbiter's round robin it never fires while the writer is ready.
+
+Union unit
+----------
+
+The union unit registers the triangle, decodes the three indices to one-hot
+and the box to a 16-bit hit mask in a second stage, and updates the masks in a
+third. The decoded vectors are registered again and replicated by quadrant of
+the mask array, so no net drives more than 256 flops.
+
+Gather and output
+-----------------
+
+The gather reads one vertex frame per cycle. Each pair of vertex frames has a
+2:1 read multiplexer and a register in its channel, and the two pairs of a row
+merge in the row's second channel. Only two 256-bit buses therefore run east
+to the FIFO. The lanes' index beats are collected by a multiplexer distributed
+along each column of four lanes, so two index buses reach the arbiter.
+
+The output FIFO is one 128-entry queue whose even and odd entries lie in the
+two output macros. It takes one beat in and gives one beat out every cycle. A
+read has priority, and a write that meets a read on the same macro waits in a
+one-beat staging register until the next cycle, when the read has moved to the
+other macro. Every beat moves on its own, so a lone last beat never waits for a
+partner. Beats bypass the macros while the queue holds fewer than two. A small
+descriptor queue beside the FIFO gives each beat its address at the read side.
+A two-entry skid register at the east edge drives ``pb_*``, and ``pb_ready``
+selects between its entries.
+
+Frames
+------
+
+A frame is a vertex frame, a triangle frame and the 16 keep-RAM words with the
+same number. Frames are allocated in ring order and released in block order.
+A frame is released when every part of its block is written. The gather counts
+one part per tile. The lanes count one part per tile too, but only at the end
+of the pass, after the pass's last triangle has been read, so that a new block
+never overwrites triangles that a pass still reads.
+
+Lane count
+----------
+
+``NUM_LANES`` can be 6 to 8. It is chosen after the first synthesis to come
+nearest 50,000 placed standard cells. The lanes are about two thirds of the
+cells, so if the first count at 8 lanes is C and one lane is L cells, n lanes
+give about C - (8 - n) x L. Note that 6 or 7 lanes need three passes, so a full
+block then takes 384 cycles instead of 256.
+
+NUM_LANES is 8 until the first count.
+
+Memories
+========
+
+Every macro sits behind a wrapper (``pbc_sram_64x256``, ``pbc_sram_128x64``,
+``pbc_rf_128x64``). The project has its own behavioral model of each macro,
+because the PDK ships none with the right ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 16 8 14 18
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+     - Use
+   * - Vertex frames
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 8
+     - 12,449
+     - one block's vertices each
+   * - Output FIFO
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 3,112
+     - 128 beats of header and vertex data
+   * - Triangle frames
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 8
+     - 2,889
+     - one block's triangles each
+   * - Keep RAM
+     - ``fakeregfile_128x64`` (1R1W)
+     - 8.36 x 33.6
+     - 1
+     - 281
+     - keep vectors of all frames, address {frame, tile}
+   * - Total
+     -
+     -
+     - 19
+     - 18,731
+     -
+
+Only the union unit writes the keep RAM. Its single read port is shared by the
+prefix-sum unit and the gather, and the prefix-sum unit goes first. A read and
+a write of the same word in one cycle return the old word. The ingress always
+writes a different triangle frame from the one that the broadcast reads.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``core_clk``
+     - 0.937 ns
+     - 28 ps, 8 ps
+     - everything but the register file
+   * - ``hclk``
+     - 2.5 ns
+     - 75 ps, 8 ps
+     - ``pbc_regs`` and its side of ``pbc_cdc``
+
+The two clocks are asynchronous. Every crossing goes through a two-flop
+synchronizer wrapper (``pbc_sync``). Configuration crosses into ``core_clk``
+and the status counts cross out to ``hclk`` as held data under four-phase
+request and acknowledge handshakes. The held data is not cleared by the
+sender's reset and changes only while its channel is idle, so a receiver never
+captures a mix of old and new bits. Crossing paths are bounded by
+``set_max_delay -ignore_clock_latency 0.937`` with ``set_false_path -hold``,
+never by a clock group.
+
+``core_rst_n`` is asserted asynchronously and enters a reset synchronizer
+wrapper (``pbc_reset_sync``) built from ordinary flops. Every other core flop
+uses the synchronized reset synchronously, because the PDK's scan flops have
+no asynchronous reset. The port handshake flops (``vin_ready``, ``tin_ready``,
+``pb_valid``) enter reset one cycle before the logic behind them and leave it
+together with that logic, so no beat moves in the cycle in which reset takes
+effect.
+
+``hresetn`` is the AHB-Lite reset. The fabric releases it on an ``hclk`` edge,
+so it is timed as an AHB input and resets the register file directly. It is
+also synchronized into ``core_clk``, where the core ignores the configuration
+channel while it is low. What each reset alone does is given in the Interface
+specification, section Resets.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
+from their own ports and ``scan_en`` is 1.
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+Utilization is the standard-cell area of the scan netlist plus the macro area,
+over the core area less the keep-out. The core fills the outline. The cell
+area below is an estimate that the first synthesis replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - Macro area
+     - 10 x 33.25 x 46.8 + 8 x 16.72 x 21.6 + 8.36 x 33.6
+     - 18,731 um2
+   * - Cell area (estimate)
+     - 50,000 cells at about 0.19 um2
+     - 9,300 um2
+   * - Area outside the keep-out
+     - (9,300 + 18,731) / 0.52
+     - 53,906 um2
+   * - Outline
+     - 53,906 / (1 - 0.06)
+     - 57,347 um2
+   * - Width and height (3:2)
+     - sqrt(1.5 x 57,347) and 2/3 of it
+     - 293.3 x 195.5 um
+
+The outline is fixed at RTL freeze. RTL freeze is not yet declared.
+
+Keep-out
+--------
+
+The keep-out is 6 % of the outline, 0.06 x 57,347 = 3,441 um2, a square of
+58.7 um. Its center is one third of the width in from the west edge and half
+the height up, at (97.8, 97.8) um, so it spans 68.4 to 127.1 um in both x and
+y.
+
+Rows and channels
+-----------------
+
+Each macro row holds two facing pairs of vertex frames, a 15 um channel inside
+each pair, a 10 um gap between the pairs, and a 15 um channel before the output
+macro. A row is therefore 5 x 33.25 + 3 x 15 + 10 = 221.25 um long. Placed flush
+with the east edge, it leaves 293.3 - 221.3 = 72.0 um for the west column. The
+band between the two rows is 195.5 - 2 x 46.8 = 101.9 um high and holds the
+keep-out with 21.6 um to spare above and below it.
+
+About 530 wires leave a channel toward the middle band: the 256-bit write bus,
+the 256-bit read bus and about 16 address and enable wires. They run north or
+south on the vertical layers. The ASAP7 technology LEF gives M3 a pitch of
+0.036 um, M5 0.048 um and M7 0.064 um, so a 15 um channel has 416 + 312 + 234 =
+962 vertical tracks, and the channel's wires take 55 % of them. The macros
+block M1 to M4 only, so M5 and M7 also run over them.
+
+If the rows need more width than 52 % utilization gives, you rearrange the
+rows rather than change the utilization.
+
+Timing budget
+-------------
+
+A core path at SS has 937 - 28 = 909 ps after the setup uncertainty. An LVT
+``SDFHx1`` takes about 80 ps of clock-to-Q plus setup (about 55 ps and 25 ps in
+the PDK's tables), and the 5 % on-chip variation on cells and nets takes about
+40 ps more. About 790 ps are left for logic and wires.
+
+The macros have only a typical view, so they carry a derate of 10 %. Their
+218 ps clock-to-output becomes 240 ps and their 50 ps setup and hold become
+55 ps. These figures, and every margin below that uses them, are estimates.
+
+Port budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Path
+     - Arithmetic
+     - Inside the block
+   * - ``vin_*``, ``tin_*`` to the first flop
+     - 937 - 375 - 28
+     - about 530 ps
+   * - Clock to ``pb_*`` outputs
+     - 937 - 470 - 28
+     - about 440 ps
+   * - ``pb_ready`` to the skid register's select
+     - 937 - 470 - 28
+     - about 440 ps
+   * - AHB address phase to the data-phase registers
+     - 2,500 - 1,250 - 75
+     - about 1.17 ns
+
+Every output comes from a flop. Every input reaches a flop through at most a
+short decode, except the two budgeted paths in the table (the AHB address-phase
+decode into ``hrdata``, ``hreadyout`` and ``hresp``, and ``pb_ready`` into the
+skid register).
+
+SRAM clock offset
+-----------------
+
+About 3,370 macro input pins (10 x 264 + 8 x 73 + 144) need 55 ps of hold at
+every corner, or 63 ps with the hold uncertainty. Without help each would need
+a delay cell or two, because a flop's clock-to-Q at FF (0.77 V) is only about
+29 ps. The macro clock pins are therefore hung on a branch taken off the trunk
+ahead of the register tree, so that they are clocked early.
+
+The offset is sized at FF, where the clock buffers are fastest. At 50 ps the
+hold need drops to 63 - 50 = 13 ps, which a flop's own clock-to-Q covers with
+about 14 ps left for skew. At SS the same branch gives about 90 ps. A macro
+input path then has 909 - 90 (offset) - 55 (macro setup) - 55 (clock-to-Q) =
+709 ps before on-chip variation and about 670 ps after it. A read gains the
+same 90 ps. The offset must therefore be at least 50 ps at FF, and it is about
+90 ps at SS (estimate). Hold on macro inputs that the offset does not cover is
+repaired with delay cells in the channels, and those cells are counted in the
+run records.
+
+IR budget
+---------
+
+The static drop limit is 3 % of 0.7 V, 21 mV per rail, at the typical corner
+(TT, 0.7 V, 25 C). The macros draw 10 x 9 + 9 x 5 = 135 mW (the keep RAM is
+counted at the 128x64 figure), about 193 mA, on top of the cells' own power
+from the workload run. In a hierarchy the drop limit is shared between the
+levels, because their drops add. This block is one flat level, so the whole
+21 mV is its own, measured from its supply pins.
+
+Floorplan
+=========
+
+The data flows west to east. The geometry pipe enters at the middle of the
+west edge, the triangle frames sit west of the keep-out, the lanes east of it,
+and the gather, arbiter and FIFO read side at the east end, next to the
+``pb_*`` pins. The two macro rows lie along the north and south edges, flush
+with the east edge. Positions below are at the estimated outline. The
+floorplan script derives them from the outline and finds each macro by its
+instance name.
+
+.. code-block:: text
+
+   y=195.5  +--------+--------+----+--------+---+--------+----+--------+----+--------+
+            | union  |   V0   | ch |   V1   |gap|   V2   | ch |   V3   | ch |   O0   |
+   y=148.7  |        +--------+----+--------+---+--------+----+--------+----+--------+
+            |        +-------+                                                       |
+   west     |        | T0 T1 | +--------+ +--+                                       |  east
+   vin_*    |ingress | T2 T3 | |keep-out| |K |  prefix sum  broadcast  gather        |  pb_*
+   tin_*    |        | T4 T5 | | 59x59  | |  |  lanes 0-3   lanes 4-7  arbiter       |
+            |        | T6 T7 | +--------+ +--+                         FIFO, skid    |
+            |        +-------+                                                       |
+   y=46.8   | regs   +--------+----+--------+---+--------+----+--------+----+--------+
+            |        |   V4   | ch |   V5   |gap|   V6   | ch |   V7   | ch |   O1   |
+   y=0      +--------+--------+----+--------+---+--------+----+--------+----+--------+
+   x (um)   0        72.0                   153.5                      260.0     293.3
+             h*, hclk, resets, scan        core_clk
+
+In the figure T0 to T7 are the triangle frames, V0 to V7 the vertex frames, O0
+and O1 the output FIFO macros and K the keep RAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 30 20
+
+   * - Macro
+     - Instance
+     - Lower-left corner (um)
+     - Orientation
+   * - V0, V1, V2, V3
+     - ``gen_frame[0..3].u_vertex_ram``
+     - x 72.0, 120.3, 163.5, 211.8, y 148.7
+     - MY, R0, MY, R0
+   * - O0
+     - ``gen_fifo_bank[0].u_fifo_ram``
+     - x 260.0, y 148.7
+     - R0
+   * - V4, V5, V6, V7
+     - ``gen_frame[4..7].u_vertex_ram``
+     - x as V0 to V3, y 0
+     - as V0 to V3
+   * - O1
+     - ``gen_fifo_bank[1].u_fifo_ram``
+     - x 260.0, y 0
+     - R0
+   * - T0 to T7
+     - ``gen_frame[0..7].u_triangle_ram``
+     - a 2 x 4 block of 43.4 x 86.4 um, east edge just west of the keep-out,
+       centered on its height
+     - left column MY, right column R0
+   * - Keep RAM
+     - ``u_keep_ram``
+     - just east of the keep-out, centered on its height
+     - MY
+
+The fakeram pins all lie on one edge, on M4, so the macros stay R0 or MY and
+never turn by 90 degrees. Each vertex pair faces its channel, where the pair's
+read register and the write-bus repeaters are placed. The triangle frames face
+each other in pairs across a 10 um channel. The channel between V3 (V7) and O0
+(O1) takes the FIFO's pins, and the keep RAM's pins face east toward the
+prefix-sum unit.
+
+The keep-out holds no cell, macro, row or M1 to M4 shape, power included. M5 to
+M7 may cross it. The triangle broadcast leaves the T channel, crosses the
+keep-out on M5 to M7 and is registered again at each lane. The vertex write bus
+meets each vertex pair in its channel, and the read data leaves the four
+channels toward the gather and the FIFO at the east end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 25 15
+
+   * - Edge
+     - Pins
+     - Span
+     - Layer
+   * - West
+     - ``vin_*``, ``tin_*`` (326)
+     - middle band, y 46.8 to 148.7
+     - M4
+   * - East
+     - ``pb_*`` (285)
+     - middle band, y 46.8 to 148.7
+     - M4
+   * - South
+     - ``h*`` (82), ``hclk``, ``hresetn``, ``core_rst_n``, ``scan_*`` (33)
+     - west column, x 0 to 72
+     - M5
+   * - South
+     - ``core_clk``
+     - the 10 um gap, x about 158.5
+     - M5
+
+No macro touches the middle band of the east or west edge. The supply pins are
+the M8 and M9 straps of the power grid.
+
+Clocking
+========
+
+``core_clk`` enters the south edge in the gap between the vertex pairs and runs
+north on a trunk into the middle band. The branch to the 20 macro clock pins
+(one per 64x256 and 128x64 macro, ``rclk`` and ``wclk`` on the keep RAM) is
+taken off the trunk ahead of the register tree, so the macros are clocked
+early by the offset derived above. Every macro clock pin must see that offset,
+so the branch is balanced across both rows, the triangle block and the keep
+RAM.
+
+The register tree drives the flops and the clock gates. Every gate is a
+``pbc_clock_gate`` wrapper around an ``ICGx*`` cell whose test enable is
+``scan_en``. The RTL has gates for each lane, each remap-table bank, each
+quadrant of the union masks, the index beat buffers, the register file and the
+vertex read registers, and synthesis may infer more. Gated and ungated flops
+are balanced together, and the port registers are kept near the mean arrival
+because the port budgets count from it.
+
+``hclk`` has its own small tree from its pin at the south-west to the register
+file and the ``hclk`` side of the crossings.
+
+Power grid
+==========
+
+M1 and M2 carry the row rails. M5 and M6 carry straps, which also strap the
+macros' M4 rails. M8 and M9 carry the wide straps that are the block's supply
+pins. Signals use M1 to M7 only. The keep-out has no rails or straps below M5.
+
+Scan
+====
+
+Every flop is a scan flop (``SDFH*``). These have a QN output only, so each
+flop inverts and a chain of odd length inverts its data. There are 16 chains on
+``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14 hold the ``core_clk``
+flops, balanced in length, and chain 15 holds the ``hclk`` flops, so no chain
+needs a lockup latch. The flops are swapped to scan flops by script after the
+floorplan, and the chains are stitched by location after global placement.
+``scan_en`` gets a buffer tree. In ``shift`` every clock gate passes its clock,
+because its test enable is ``scan_en``.
+
+Cells and Vt
+============
+
+SLVT may be at most 32 % of the cells, and LVT is unrestricted. LVT is the base
+for flops and the clock tree, and SLVT comes only from timing repair. Before
+the kit update every cell of the installed PDK may be used.
+
+The kit update bans every xp33-drive cell at every Vt, and the ``AOI333`` and
+``OAI333`` cells. It also raises wire capacitance by 12 % on M1 to M3 and by
+8 % on M4 to M7. An ECO on the frozen routed database replaces every banned
+instance, hold and clock-tree cells included, and keeps the outline, pins,
+macro placement, keep-out and power grid exactly as frozen.
+
+Implementation
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Level
+     - ``nampa_pbc``, the top module
+   * - Modes and constraints
+     - ``func`` (``constraints/func.sdc``), ``shift`` (``constraints/shift.sdc``)
+   * - Clocks
+     - ``core_clk``, ``hclk``
+   * - Testbench figures
+     - ``block_interval_cycles``, ``out_idle_cycles``
+
+The testbench figures and their workloads are defined in the Interface
+specification, section Throughput. The flow is a small Tcl library per stage (setup, synthesis,
+floorplan, scan, place, clock, route, ECO), driven by make. Each stage saves a
+database and is redone only when the content of its inputs changes.
