@@ -61,7 +61,7 @@ package pbc_pkg;
   function automatic logic [INDEX_BEAT_COUNT_BITS-1:0] index_beats(
       input logic [TRIANGLE_COUNT_BITS-1:0] triangles);
     logic [TRIANGLE_COUNT_BITS:0] beats;
-    beats = ({1'b0, triangles} + (TRIPLES_PER_BEAT - 1)) / TRIPLES_PER_BEAT;
+    beats = ({1'b0, triangles} + 9'(TRIPLES_PER_BEAT - 1)) / 9'(TRIPLES_PER_BEAT);
     return beats[INDEX_BEAT_COUNT_BITS-1:0];
   endfunction
 

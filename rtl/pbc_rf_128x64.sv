@@ -1,0 +1,26 @@
+// Register file, 128 x 64, one read and one write port
+
+module pbc_rf_128x64 (
+  input  logic        clk,
+  input  logic        we,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        re,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  // Both ports run on the core clock, and words are always written whole.
+  fakeregfile_128x64 u_macro (
+    .wclk     (clk),
+    .wen_in   (we),
+    .waddr_in (waddr),
+    .wdata_in (wdata),
+    .wmask_in ({64{1'b1}}),
+    .rclk     (clk),
+    .ren_in   (re),
+    .raddr_in (raddr),
+    .rdata_out(rdata)
+  );
+
+endmodule
