@@ -43,6 +43,7 @@ module pbc_cdc (
   logic        config_restart_held;
 
   // configuration receiver, core clock
+  logic        fabric_reset_n;
   logic        hresetn_sync;
   logic        config_req_sync;
   logic        config_ack;
@@ -139,11 +140,17 @@ module pbc_cdc (
     .q  (config_req_sync)
   );
 
+  // Register hresetn in hclk before it crosses. The port carries the AHB input
+  // budget, so a direct path to core_clk could never meet the crossing bound.
+  always_ff @(posedge hclk) begin
+    fabric_reset_n <= hresetn;
+  end
+
   pbc_sync #(
     .WIDTH(1)
   ) u_hresetn_sync (
     .clk(clk),
-    .d  (hresetn),
+    .d  (fabric_reset_n),
     .q  (hresetn_sync)
   );
 
