@@ -45,7 +45,6 @@ package pbc_model_pkg;
     int record_beats;
     int group_count;
     logic [MAX_VERTICES-1:0] kept[TILES];
-    int tile_triangles[TILES];
     pbc_beat_t beats[$];
 
     function new(int unsigned serial);
@@ -65,7 +64,6 @@ package pbc_model_pkg;
       group_count = 0;
       for (int tile = 0; tile < TILES; tile++) begin
         kept[tile] = '0;
-        tile_triangles[tile] = 0;
       end
     endfunction
 
@@ -135,7 +133,6 @@ package pbc_model_pkg;
         triangles_in_tile = members[tile].size();
         index_beats = (triangles_in_tile + TRIPLES_PER_BEAT - 1) / TRIPLES_PER_BEAT;
         vertices_in_tile = count_ones(kept[tile]);
-        tile_triangles[tile] = triangles_in_tile;
         if (triangles_in_tile > 0) begin
           tiles_written++;
         end
