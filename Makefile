@@ -1,0 +1,117 @@
+# Nampa-PBC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -e -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+BUILD_DIR ?= build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= $(SYNTH_SDC)
+SIGNOFF_CONFIG ?= signoff/nampa_pbc.toml
+
+export FLOW_DIR := $(CURDIR)/flow
+export FLOW_BUILD := $(abspath $(BUILD_DIR))
+export FLOW_THREADS := $(THREADS)
+export PLATFORM_DIR NETLIST FLOW_SDC
+
+# Record a stage's inputs by content
+# A stage runs again only when this record changes, whatever the files' dates say.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo "kit $(PLATFORM_DIR) threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@D)"; fi
+endef
+
+# Run a flow script with its log and time
+define run_stage
+	@mkdir -p $(BUILD_DIR)/$(1)
+	@echo "== $(1)"; start=$$(date +%s); \
+	  $(PNR_RUN) flow/$(2) 2>&1 | tee $(BUILD_DIR)/$(1)/$(1).log; \
+	  echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/$(1)/$(1).log
+endef
+
+.PHONY: floorplan pdn scan place picture check check-fails early ci flow-clean FORCE
+
+# Floorplan
+$(BUILD_DIR)/floorplan/inputs.md5: flow/setup.tcl flow/floorplan.tcl $(NETLIST) $(FLOW_SDC) FORCE
+	$(record_inputs)
+
+$(BUILD_DIR)/floorplan/nampa_pbc.odb: $(BUILD_DIR)/floorplan/inputs.md5
+	$(call run_stage,floorplan,floorplan.tcl)
+
+floorplan: $(BUILD_DIR)/floorplan/nampa_pbc.odb
+
+# Power grid
+$(BUILD_DIR)/pdn/inputs.md5: flow/setup.tcl flow/pdn.tcl $(BUILD_DIR)/floorplan/nampa_pbc.odb $(FLOW_SDC) FORCE
+	$(record_inputs)
+
+$(BUILD_DIR)/pdn/nampa_pbc.odb: $(BUILD_DIR)/pdn/inputs.md5
+	$(call run_stage,pdn,pdn.tcl)
+
+pdn: $(BUILD_DIR)/pdn/nampa_pbc.odb
+
+# Scan swap
+$(BUILD_DIR)/scan/inputs.md5: flow/setup.tcl flow/scan_swap.tcl $(BUILD_DIR)/pdn/nampa_pbc.odb $(FLOW_SDC) FORCE
+	$(record_inputs)
+
+$(BUILD_DIR)/scan/nampa_pbc.odb: $(BUILD_DIR)/scan/inputs.md5
+	$(call run_stage,scan,scan_swap.tcl)
+
+scan: $(BUILD_DIR)/scan/nampa_pbc.odb
+
+# Placement and scan stitch
+$(BUILD_DIR)/place/inputs.md5: flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(BUILD_DIR)/scan/nampa_pbc.odb $(FLOW_SDC) FORCE
+	$(record_inputs)
+
+$(BUILD_DIR)/place/nampa_pbc.odb: $(BUILD_DIR)/place/inputs.md5
+	$(call run_stage,place,place.tcl)
+
+$(BUILD_DIR)/place/nampa_pbc.def: $(BUILD_DIR)/place/nampa_pbc.odb
+
+place: $(BUILD_DIR)/place/nampa_pbc.odb
+
+# Layout picture
+$(BUILD_DIR)/picture/inputs.md5: flow/picture.py $(BUILD_DIR)/place/nampa_pbc.def FORCE
+	$(record_inputs)
+
+$(BUILD_DIR)/picture/nampa_pbc.png: $(BUILD_DIR)/picture/inputs.md5
+	@echo "== picture"
+	PICTURE_DEF=$(FLOW_BUILD)/place/nampa_pbc.def PICTURE_PNG=$(FLOW_BUILD)/picture/nampa_pbc.png \
+	  python3 flow/picture.py
+
+picture: $(BUILD_DIR)/picture/nampa_pbc.png
+
+# Floorplan and scan check
+check: $(BUILD_DIR)/place/nampa_pbc.odb
+	CHECK_DB=$(FLOW_BUILD)/place/nampa_pbc.odb $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/place/check.log
+
+# The check must fail on a design with a turned macro
+check-fails: $(BUILD_DIR)/place/nampa_pbc.odb
+	@mkdir -p $(BUILD_DIR)/check
+	CHECK_SOURCE=$(FLOW_BUILD)/place/nampa_pbc.odb CHECK_DB=$(FLOW_BUILD)/check/turned.odb $(PNR_RUN) tests/cases/turned_macro.tcl
+	if CHECK_DB=$(FLOW_BUILD)/check/turned.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/check/turned.log 2>&1; then \
+	  echo "check passed a turned macro"; exit 1; fi
+	grep -q "^FAIL  macro-orient" $(BUILD_DIR)/check/turned.log
+	grep "^FAIL" $(BUILD_DIR)/check/turned.log
+
+# Early sign-off on the placed design
+early: $(BUILD_DIR)/place/nampa_pbc.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/place/nampa_pbc.def
+
+# Checks run on every landing
+ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+	$(MAKE) place check check-fails early
+
+flow-clean:
+	rm -rf $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan $(BUILD_DIR)/place $(BUILD_DIR)/picture $(BUILD_DIR)/check
+
+# Clock tree, routing and hand-off views
+include flow/backend.mk

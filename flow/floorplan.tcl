@@ -1,0 +1,210 @@
+# Floorplan
+
+source $::env(FLOW_DIR)/setup.tcl
+read_views
+set_wire_values
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(FLOW_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the scan netlist
+# Every DFFHQN flop becomes its SDFH twin in the scan stage, so the outline counts the twin's area.
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regsub {^DFFHQNx(\d)_} [$master getName] {SDFHx\1_} twin_name]} {
+    set twin [$db findMaster $twin_name]
+    set twin_area [expr {double([$twin getWidth]) * [$twin getHeight] / ($dbu * $dbu)}]
+    set scan_growth [expr {$scan_growth + $twin_area - $area}]
+  }
+}
+puts [format "netlist: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
+
+# Size the outline
+# Utilization counts cells and macros over the core less the keep-out, at a 3:2 outline.
+set utilization 0.52
+set keepout_share 0.06
+set site_width 0.054
+set height_step 2.16
+set outline_area [expr {($cell_area + $scan_growth + $macro_area) / ($utilization * (1.0 - $keepout_share))}]
+set width [expr {round(sqrt($outline_area * 1.5) / $site_width) * $site_width}]
+set height [expr {round($width / 1.5 / $height_step) * $height_step}]
+set width [format %.3f $width]
+set height [format %.3f $height]
+puts "outline: $width x $height um"
+
+# Make the die and rows
+# Core and die are the same box, so the outline is the core.
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Size the keep-out
+# Its edges snap outward to sites and rows.
+set keepout_side [expr {sqrt($keepout_share * $width * $height)}]
+set keepout_x0 [expr {floor(($width / 3.0 - $keepout_side / 2.0) / $site_width) * $site_width}]
+set keepout_x1 [expr {ceil(($width / 3.0 + $keepout_side / 2.0) / $site_width) * $site_width}]
+set row_height 0.27
+set keepout_y0 [expr {floor(($height / 2.0 - $keepout_side / 2.0) / $row_height) * $row_height}]
+set keepout_y1 [expr {ceil(($height / 2.0 + $keepout_side / 2.0) / $row_height) * $row_height}]
+puts [format "keep-out: %.3f %.3f %.3f %.3f um" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+
+# Find the macros
+# The netlist keeps hierarchy in escaped names, so matching drops the escapes first.
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "^$pattern\$" [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $pattern: [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc put_macro {pattern master x y orientation} {
+  set inst [find_macro $pattern]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "[$inst getName] is a [[$inst getMaster] getName], not a $master"
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "macro %-40s %-18s %8.3f %8.3f %s" [$inst getName] $master $x $y $orientation]
+}
+
+proc on_pin_track {y} {
+  return [expr {round($y / 0.048) * 0.048}]
+}
+
+# Place the vertex and FIFO rows
+# Each row runs west from the east edge: O, channel, V3, channel, V2, gap, V1, channel, V0.
+# Pins face each other across the channels, and core_clk comes in through the gap.
+set vertex_width 33.25
+set vertex_height 46.8
+set channel 15.0
+set gap 10.0
+set fifo_x [expr {$width - $vertex_width}]
+set pair_x3 [expr {$fifo_x - $channel - $vertex_width}]
+set pair_x2 [expr {$pair_x3 - $channel - $vertex_width}]
+set pair_x1 [expr {$pair_x2 - $gap - $vertex_width}]
+set pair_x0 [expr {$pair_x1 - $channel - $vertex_width}]
+set north_y [expr {$height - $vertex_height}]
+set vertex_ram {gen_frame\[%d\]\.u_vertex_ram\.u_macro}
+set fifo_ram {gen_fifo_bank\[%d\]\.u_fifo_ram\.u_macro}
+foreach {row y first fifo} [list north $north_y 0 0 south 0.0 4 1] {
+  put_macro [format $vertex_ram [expr {$first + 0}]] fakeram7_64x256 $pair_x0 $y MY
+  put_macro [format $vertex_ram [expr {$first + 1}]] fakeram7_64x256 $pair_x1 $y R0
+  put_macro [format $vertex_ram [expr {$first + 2}]] fakeram7_64x256 $pair_x2 $y MY
+  put_macro [format $vertex_ram [expr {$first + 3}]] fakeram7_64x256 $pair_x3 $y R0
+  put_macro [format $fifo_ram $fifo] fakeram7_64x256 $fifo_x $y R0
+}
+
+# Place the triangle frames west of the keep-out
+# Two columns of four face each other across a 10 um channel that holds the broadcast reads.
+set triangle_width 16.72
+set triangle_height 21.6
+set triangle_channel 10.0
+set keepout_margin 2.0
+set right_x [expr {$keepout_x0 - $keepout_margin - $triangle_width}]
+set left_x [expr {$right_x - $triangle_channel - $triangle_width}]
+set block_y [on_pin_track [expr {$height / 2.0 - 2.0 * $triangle_height}]]
+
+# Stop if the frames do not fit between the rows
+# A smaller netlist shrinks the outline, and then the rows must be rearranged rather than overlapped.
+if {$left_x < 0.0 || $block_y < $vertex_height + 1.0 || $block_y + 4.0 * $triangle_height > $north_y - 1.0} {
+  error [format "triangle frames at x %.2f, y %.2f to %.2f do not fit west of the keep-out between the rows" \
+    $left_x $block_y [expr {$block_y + 4.0 * $triangle_height}]]
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set y [expr {$block_y + (3 - $pair) * $triangle_height}]
+  put_macro [format {gen_frame\[%d\]\.u_triangle_ram\.u_macro} [expr {2 * $pair}]] fakeram7_128x64 $left_x $y MY
+  put_macro [format {gen_frame\[%d\]\.u_triangle_ram\.u_macro} [expr {2 * $pair + 1}]] fakeram7_128x64 $right_x $y R0
+}
+
+# Place the keep RAM east of the keep-out, pins east
+set keep_height 33.6
+set keep_y [on_pin_track [expr {$height / 2.0 - $keep_height / 2.0}]]
+put_macro {u_keep_ram\.u_macro} fakeregfile_128x64 [expr {$keepout_x1 + $keepout_margin}] $keep_y MY
+
+# Block the keep-out
+# Rows are removed outright, so no rail, tap or filler can land there.
+# One more row goes above and below, because a row's rail straddles its edge.
+create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+    [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
+    [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}]
+}
+set cut_x0 [expr {round($keepout_x0 * $dbu)}]
+set cut_x1 [expr {round($keepout_x1 * $dbu)}]
+set cut_y0 [expr {round(($keepout_y0 - $row_height) * $dbu)}]
+set cut_y1 [expr {round(($keepout_y1 + $row_height) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $cut_y1 || [$box yMax] <= $cut_y0} {
+    continue
+  }
+  set site [$row getSite]
+  set step [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_x0 [$box xMin]
+  set row_y [$box yMin]
+  set west_sites [expr {($cut_x0 - $row_x0) / $step}]
+  set east_x [expr {$row_x0 + (($cut_x1 - $row_x0 + $step - 1) / $step) * $step}]
+  set east_sites [expr {([$box xMax] - $east_x) / $step}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $step
+  odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+}
+
+# Cut rows at macros and add taps
+# Rows keep 0.5 um from a macro's side, so that the 15 um channels keep rows of 14 um.
+# Pieces under 2 um, as between the triangle frames and the keep-out, are dropped.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 0.5 -halo_width_y 1.0 -row_min_width 2.0
+
+# Set routing layers
+# Signals stay on M2 to M7, and M8 and M9 are left to the power grid.
+set_routing_layers -signal M2-M7
+
+# Place the clock pin at the south gap
+set clock_x [expr {$pair_x1 + $vertex_width + $gap / 2.0}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
+
+# Place the stream, bus and test pins
+set band_y0 [expr {$vertex_height + 2.0}]
+set band_y1 [expr {$height - $vertex_height - 2.0}]
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return $names
+}
+set stream_pins [port_names {vin_* tin_*}]
+set output_pins [port_names {pb_*}]
+set south_pins [port_names {h* core_rst_n scan_*}]
+set_io_pin_constraint -pin_names $stream_pins -region left:${band_y0}-${band_y1}
+set_io_pin_constraint -pin_names $output_pins -region right:${band_y0}-${band_y1}
+set_io_pin_constraint -pin_names $south_pins -region bottom:2-[expr {$pair_x0 - 2.0}]
+place_pins -hor_layers M4 -ver_layers M5
+
+save_stage floorplan
