@@ -62,7 +62,7 @@ $(SYNTH_SDC): constraints/func.sdc
 
 # equivalence of a netlist with the RTL
 # Give a netlist with stitched scan chains EQUIV_REMOVE_PORTS=scan_out, since the
-# chains rewire those outputs.
+# chains rewire those outputs. Layout repair adds SLVT cells, so their Liberty is read too.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 EQUIV_BUDGET ?= 3600
@@ -76,13 +76,14 @@ equiv: $(EQUIV_NETLIST)
 	mkdir -p $(EQUIV_DIR)/in
 	$(if $(EQUIV_REMOVE_PORTS),python3 tools/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(TOP) $(EQUIV_REMOVE_PORTS),cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ cat $(SYNTH_DIR)/liberty.txt; grep '_LVT_' $(SYNTH_DIR)/liberty.txt | sed 's/_LVT_/_SLVT_/'; } > $(EQUIV_DIR)/liberty.txt
 	$(SYNTH) ref --top $(TOP) $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) \
 	  $(addprefix -I $(SYNTH_RTL)/,$(RTL_INCLUDES)) $(if $(NUM_LANES),-G NUM_LANES=$(NUM_LANES)) \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $$(cat $(SYNTH_DIR)/files.f)
 	@grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' $(EQUIV_DIR)/in/ref.findings || true
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
-	  -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd, | sed 's/,/, /g')|" \
+	  -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(EQUIV_DIR)/liberty.txt | paste -sd, | sed 's/,/, /g')|" \
 	  tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)); status=0; $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
 	  grep -E 'Verdict|difference' run.log || tail -n 5 run.log; exit $$status
