@@ -27,6 +27,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # scan_en_free to 1 to leave it unheld, so that shift paths also get hold repair.
 if {![info exists scan_en_free] || !$scan_en_free} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # With scan_en free, its setup paths to the scan and clock-gate enables are
+  # not functional paths at this period. Setup is left untimed from it so that
+  # repair spends nothing there; shift timing is the shift mode's.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # drive and load
