@@ -24,7 +24,7 @@ testbench.
      - serious
      - ``hresetn`` is used as the fabric releases it. It resets the register
        file directly and is timed as an AHB input.
-     - ``test=hreset``, with a write and a read in the first cycle after the
+     - ``test=hresetn``, with a write and a read in the first cycle after the
        reset ends
    * - 2
      - The port flops entered reset together with the logic behind them, so a
@@ -45,7 +45,7 @@ testbench.
      - Four-phase handshakes with held data, which a reset leaves idle. The
        core ignores the channel while ``hresetn`` is low, and the reset values
        are sent once after it.
-     - ``test=hreset``, after an odd and an even number of writes and one
+     - ``test=hresetn``, after an odd and an even number of writes and one
        cycle after a write, with the core's configuration checked each time
    * - 4
      - Registering every input first ruled out a zero-wait AHB read, and a
@@ -55,7 +55,7 @@ testbench.
      - Two budgeted input paths, the AHB address-phase decode into the
        data-phase registers and ``pb_ready`` into the select of a two-entry
        skid register.
-     - ``test=stalls`` (random ``pb_ready``, every beat checked once),
+     - ``test=random`` (random ``pb_ready``, every beat checked once),
        ``test=saturate``, ``test=ahb`` (back-to-back transfers)
    * - 5
      - The output FIFO moved beats in pairs. A block with an odd number of
@@ -64,7 +64,7 @@ testbench.
      - serious
      - Every beat moves on its own, and a lone beat is written to or read from
        its own macro.
-     - ``test=tail``, ending on an odd FIFO beat count and with a lone block of
+     - ``test=shapes``, ending on an odd FIFO beat count and with a lone block of
        1 vertex and 1 triangle, under the watchdog
    * - 6
      - With reads in alternate cycles and two-beat staging, the FIFO gave at
@@ -99,8 +99,8 @@ testbench.
      - minor
      - Only the groups in use are filled, and the pass length is stated as
        max(N, ``NUM_LANES`` x G).
-     - ``test=workload``, a phase of blocks with 64 vertices and 40 triangles
-       held to the stated pass length
+     - ``test=shapes``, blocks of 64 vertices and 40 triangles held to the
+       stated pass length
    * - 10
      - A 60 ps early SRAM clock shrinks to about 30 ps at FF while the macros
        need 55 ps of hold at every corner, so hold buffers came back on 1,100
@@ -161,7 +161,8 @@ A second reading of the plan found six more cases.
      - minor (malformed blocks only)
      - The fill covers the groups up to the highest kept index, indices at or
        above V included, and that count G sets the pass length.
-     - ``test=malformed``
+     - ``test=shapes``, whose lone triangle (0, 1, 40) must give the triple
+       (0, 1, 2)
    * - 14
      - ``hresetn`` fell 1.25 ns after a configuration send. The register file
        cleared its registers at the next ``hclk`` edge, 0.1 ns before the core
@@ -174,7 +175,7 @@ A second reading of the plan found six more cases.
        while the channel is idle. The sender loads new data only after it has
        seen the acknowledge low.
      - an assertion in every run that held data is stable while its channel
-       is busy, and ``test=hreset`` with the reset one cycle after a write
+       is busy, and ``test=hresetn`` with the reset one cycle after a write
    * - 15
      - Every send carries both ``CTRL`` and ``OUT_BASE``. If every send
        reloaded the write address, clearing and setting ENABLE after five

@@ -563,10 +563,13 @@ time.
 Core reset
 ----------
 
-``core_rst_n`` takes effect two or three ``core_clk`` edges after it falls.
-``vin_ready``, ``tin_ready`` and ``pb_valid`` go low one cycle before the rest
-of the core enters reset and stay low until it leaves reset. No beat moves on
-any stream in that time. ``pb_valid`` can therefore fall without its beat
+``core_rst_n`` passes through a two-flop synchronizer. ``vin_ready``,
+``tin_ready`` and ``pb_valid`` are low after the third ``core_clk`` edge that
+follows the fall (the fourth when the first stage resolves late), and the rest
+of the core enters reset one edge later. They stay low until the core leaves
+reset. A beat can therefore still move at the first three edges, and it is
+then taken by logic that is not yet in reset. No beat moves from the fourth
+edge until the reset ends. ``pb_valid`` can therefore fall without its beat
 being taken.
 
 The core drops every block it holds. Beats not yet written are never written,

@@ -153,7 +153,15 @@ cells, so if the first count at 8 lanes is C and one lane is L cells, n lanes
 give about C - (8 - n) x L. Note that 6 or 7 lanes need three passes, so a full
 block then takes 384 cycles instead of 256.
 
-NUM_LANES is 8 until the first count.
+The first synthesis (SS, LVT, high effort) counted 88,289 cells at 8 lanes,
+26,698 of them flops, and 74,972 and 83,127 cells when the same RTL was
+synthesized with 6 and 7 lanes. Placement adds about 9 % for repair, and the
+clock tree and hold repair more again, so no lane count comes near 50,000
+placed cells. The flops alone (23,000 to 27,000) are half of that figure.
+``NUM_LANES`` is therefore 8. Six lanes would be nearest the estimate, but they
+take 384 cycles a block, which breaks the specification's limit of 256 cycles,
+and save only 15 % of the cells. The limits' planned size of 100,000 cells
+holds the 8-lane netlist with room to spare.
 
 Memories
 ========
