@@ -54,6 +54,7 @@ module pbc_lane
 );
 
   localparam int GROUP_SIZE = 8;
+  localparam int GROUPS = MAX_VERTICES / GROUP_SIZE;
   localparam int COUNT_BITS = 4;
   localparam int HELD_TRIPLES = TRIPLES_PER_BEAT - 1;
   localparam int PACKED_BITS = TRIPLES_PER_BEAT * TRIPLE_BITS;
@@ -154,9 +155,14 @@ module pbc_lane
       .gated_clk  (bank_clk[b])
     );
 
+    // Write each group through a constant slice. A slice at a computed offset
+    // comes out of synthesis as a negative shift, and the simulator drops the
+    // data of every group above 0 when it runs that netlist.
     always_ff @(posedge bank_clk[b]) begin
-      if (fill_hit && (fill_bank == 1'(b))) begin
-        entries[fill_group * GROUP_SIZE +: GROUP_SIZE] <= fill_entries;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (fill_hit && (fill_bank == 1'(b)) && (fill_group == 3'(g))) begin
+          entries[g * GROUP_SIZE +: GROUP_SIZE] <= fill_entries;
+        end
       end
       if (config_hit && (config_bank == 1'(b))) begin
         bank_address <= config_address;
