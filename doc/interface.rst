@@ -563,7 +563,8 @@ time.
 Core reset
 ----------
 
-``core_rst_n`` passes through a two-flop synchronizer. ``vin_ready``,
+``core_rst_n`` held low for one ``core_clk`` period or longer is a valid core
+reset. It passes through a two-flop synchronizer. ``vin_ready``,
 ``tin_ready`` and ``pb_valid`` are low after the third ``core_clk`` edge that
 follows the fall (the fourth when the first stage resolves late), and the rest
 of the core enters reset one edge later. They stay low until the core leaves
@@ -606,7 +607,9 @@ and ``OUT_BASE`` = 0 as a restart. From then on the core finishes every block
 it has started, a half-sent block included, at the addresses that follow the
 previous block. It takes no new block until ENABLE is written again, and the
 next new block starts at ``OUT_BASE``. The status registers read 0 until the
-first refresh and then show the core's running counts.
+first refresh and then show the core's running counts. A refresh needs the
+handshake's two-flop synchronizers, so they read 0 at least in the first two
+``hclk`` cycles after ``hresetn`` rises.
 
 Both resets together leave the core and the register file at their reset
 values, and the core takes no block until ENABLE is written.

@@ -368,6 +368,36 @@ module nampa_pbc_tb;
     note($sformatf("core_rst_n released at core cycle %0d", core_cycle));
   endtask
 
+  // core_rst_n low for exactly one period, so that the synchronizer sees it
+  // at one edge and the logic is in reset for one cycle. The ports and the
+  // logic enter reset three and four edges after the fall, when core_rst_n is
+  // already high again.
+  task automatic pulse_short_core_reset();
+    int skip_to;
+    @(posedge core_clk);
+    #(100ps);
+    core_rst_n = 1'b0;
+    note($sformatf("core_rst_n low for one cycle at core cycle %0d", core_cycle));
+    @(posedge core_clk);
+    #(100ps);
+    core_rst_n = 1'b1;
+
+    // restart the senders and the model once the logic has been reset
+    wait_core(4);
+    @(negedge core_clk);
+    skip_to = vertex_source.blocks_begun();
+    if (triangle_source.blocks_begun() > skip_to) begin
+      skip_to = triangle_source.blocks_begun();
+    end
+    vertex_source.skip_blocks(skip_to);
+    triangle_source.skip_blocks(skip_to);
+    model.core_reset(master.mirror_base);
+    board.flush();
+    written_before_epoch = board.blocks_written;
+    epoch_beats = 0;
+    note($sformatf("one-cycle reset passed at core cycle %0d", core_cycle));
+  endtask
+
   // traffic
 
   task automatic send(input pbc_stimulus block);
@@ -476,6 +506,19 @@ module nampa_pbc_tb;
         block.triangles.push_back(make_triangle($urandom_range(2), $urandom_range(2), $urandom_range(2), 0, 0, 0, 0));
       end
     end
+    return block;
+  endfunction
+
+  // Lane 0 serves tiles 0 and 8. It gets nine full beats in each pass, and the
+  // last triangle, on tile 15, closes the pass with no beat of its own.
+  function automatic pbc_stimulus lane_zero_block();
+    pbc_stimulus block;
+    block = new();
+    add_vertices(block, 8);
+    for (int triangle = 0; triangle < 9 * TRIPLES_PER_BEAT; triangle++) begin
+      block.triangles.push_back(make_triangle($urandom_range(7), $urandom_range(7), $urandom_range(7), 0, 0, 0, 2));
+    end
+    block.triangles.push_back(make_triangle(0, 1, 2, 3, 3, 3, 3));
     return block;
   endfunction
 
@@ -822,6 +865,7 @@ module nampa_pbc_tb;
   task automatic test_core_reset();
     ahb_op_t ops[$];
     logic [31:0] value;
+    int started;
     configure(32'h0123_4560, 1'b1);
     start_writer(80);
     set_stalls(0);
@@ -867,6 +911,20 @@ module nampa_pbc_tb;
     wait_core($urandom_range(100, 10));
     pulse_core_reset(30);
     send(random_block(8, 8));
+    wait_quiescent();
+    check_status();
+
+    // a one-cycle reset while records stream to every lane
+    started = model.blocks_started;
+    for (int block = 0; block < 4; block++) begin
+      send(lane_bound_block());
+    end
+    wait_started(started + 3);
+    wait_core($urandom_range(100, 20));
+    pulse_short_core_reset();
+    for (int block = 0; block < 3; block++) begin
+      send(lane_bound_block());
+    end
     wait_quiescent();
     check_status();
   endtask
@@ -948,7 +1006,10 @@ module nampa_pbc_tb;
         ops.push_back(master.read_op(REG_OUT_BASE));
         ops.push_back(master.read_op(REG_CTRL));
       end else begin
+        // A refresh needs a new request through the synchronizer, so the
+        // copies still read 0 in the first two cycles.
         ops.push_back(master.read_expect(REG_BLOCKS, 32'h0));
+        ops.push_back(master.read_expect(REG_STATUS, 32'h0));
         ops.push_back(master.read_op(REG_CTRL));
         ops.push_back(master.read_op(REG_OUT_BASE));
       end
@@ -1160,6 +1221,17 @@ module nampa_pbc_tb;
     end
     start_writer(100);
     wait_quiescent();
+    check_status();
+
+    // A slow writer keeps lane 0's two beats waiting, so the entry that closes
+    // each pass arrives behind one of them.
+    note("lane 0 passes ending behind waiting beats");
+    start_writer(4);
+    for (int block = 0; block < 3; block++) begin
+      send(lane_zero_block());
+    end
+    wait_quiescent();
+    start_writer(100);
     check_status();
   endtask
 

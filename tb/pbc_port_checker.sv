@@ -17,6 +17,7 @@ module pbc_port_checker
 );
 
   int edges_in_reset = 0;
+  int edges_out_of_reset = 0;
   bit reset_since_edge = 1'b0;
   bit held = 1'b0;
   logic [26:0] held_addr = '0;
@@ -45,8 +46,10 @@ module pbc_port_checker
     end
     if (!core_rst_n) begin
       edges_in_reset <= edges_in_reset + 1;
+      edges_out_of_reset <= 0;
     end else begin
       edges_in_reset <= 0;
+      edges_out_of_reset <= edges_out_of_reset + 1;
     end
 
     // A waiting output beat stays until it moves, reset aside.
@@ -61,7 +64,9 @@ module pbc_port_checker
     held <= pb_valid && !pb_ready && core_rst_n;
     held_addr <= pb_addr;
     held_data <= pb_data;
-    if (core_rst_n) begin
+    // A pulse shorter than the synchronizer delay resets the ports after
+    // core_rst_n has risen again, so the exemption lasts four more edges.
+    if (core_rst_n && edges_out_of_reset >= 3) begin
       reset_since_edge = 1'b0;
     end
   end
