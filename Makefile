@@ -11,6 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include tools/checks.mk
 
 NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(SYNTH_SDC)
@@ -37,7 +38,7 @@ define run_stage
 	  echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/$(1)/$(1).log
 endef
 
-.PHONY: floorplan pdn scan place picture check check-fails early ci flow-clean FORCE
+.PHONY: floorplan pdn scan place picture check check-fails place-fails early ci flow-clean FORCE
 
 # Floorplan
 $(BUILD_DIR)/floorplan/inputs.md5: flow/setup.tcl flow/floorplan.tcl $(NETLIST) $(FLOW_SDC) FORCE
@@ -67,7 +68,7 @@ $(BUILD_DIR)/scan/nampa_pbc.odb: $(BUILD_DIR)/scan/inputs.md5
 scan: $(BUILD_DIR)/scan/nampa_pbc.odb
 
 # Placement and scan stitch
-$(BUILD_DIR)/place/inputs.md5: flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(BUILD_DIR)/scan/nampa_pbc.odb $(FLOW_SDC) FORCE
+$(BUILD_DIR)/place/inputs.md5: flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl $(BUILD_DIR)/scan/nampa_pbc.odb $(FLOW_SDC) FORCE
 	$(record_inputs)
 
 $(BUILD_DIR)/place/nampa_pbc.odb: $(BUILD_DIR)/place/inputs.md5
@@ -101,17 +102,44 @@ check-fails: $(BUILD_DIR)/place/nampa_pbc.odb
 	grep -q "^FAIL  macro-orient" $(BUILD_DIR)/check/turned.log
 	grep "^FAIL" $(BUILD_DIR)/check/turned.log
 
+# The placement checks must fail on each kind of fault
+PLACE_FAULTS := sdc endpoint macro supply
+
+place-fails: $(BUILD_DIR)/place/nampa_pbc.odb
+	@for fault in $(PLACE_FAULTS); do \
+	  echo "placement check with one fault: $$fault"; \
+	  mkdir -p $(BUILD_DIR)/check/$$fault; \
+	  if CHECK_SOURCE=$(FLOW_BUILD)/place/nampa_pbc.odb CHECK_FAULT=$$fault FLOW_BUILD=$(FLOW_BUILD)/check/$$fault \
+	    $(PNR_RUN) tests/cases/place_faults.tcl > $(BUILD_DIR)/check/$$fault/check.log 2>&1; then \
+	    echo "the placement checks passed the $$fault fault"; exit 1; fi; \
+	  grep -E "^FAIL|name objects that the design lacks" $(BUILD_DIR)/check/$$fault/check.log; \
+	done
+
 # Early sign-off on the placed design
 early: $(BUILD_DIR)/place/nampa_pbc.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/place/nampa_pbc.def
 
 # Checks run on every landing
+# Function checks first, then the flow through placement, equivalence of its
+# netlist with the RTL, the floorplan check and the early sign-off.
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
-	$(MAKE) place check check-fails early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
+	$(MAKE) place check check-fails place-fails scan-sim scan-sim-fails reset-sim reset-sim-fails
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD_DIR)/place/nampa_pbc.v EQUIV_REMOVE_PORTS=scan_out EQUIV_DIR=$(BUILD_DIR)/place/equiv
+	$(MAKE) early
 
 flow-clean:
 	rm -rf $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/scan $(BUILD_DIR)/place $(BUILD_DIR)/picture $(BUILD_DIR)/check
 
 # Clock tree, routing and hand-off views
 include flow/backend.mk
+
+# Full rebuild and sign-off
+# Build everything from the netlist to GDS and views, run the project's own
+# checks on the routed design, then the sign-off command on the whole.
+.PHONY: signoff
+signoff:
+	$(MAKE) place check finish gds views
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v
+	$(MAKE) reset-sim
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD_DIR)/signoff/full

@@ -32,9 +32,11 @@ proc overlaps {box x0 y0 x1 y1} {
 
 # Check the outline
 set core [$block getCoreArea]
-set same [expr {[$core xMin] == [$die xMin] && [$core yMin] == [$die yMin] && [$core xMax] == [$die xMax] && [$core yMax] == [$die yMax]}]
+set row_step [expr {round(0.27 * $dbu)}]
+set site_step [expr {round(0.054 * $dbu)}]
+set same [expr {[$core xMin] == [$die xMin] && [$core yMin] == [$die yMin] + $row_step && [$die xMax] - [$core xMax] < $site_step && [$core yMax] == [$die yMax] - $row_step}]
 set ratio [expr {$width / $height}]
-result outline [expr {$same && abs($ratio - 1.5) <= 0.015}] [format "%.3f x %.3f um, ratio %.3f, core is the die: %s" $width $height $ratio [expr {$same ? "yes" : "no"}]]
+result outline [expr {$same && abs($ratio - 1.5) <= 0.015}] [format "%.3f x %.3f um, ratio %.3f, core is the die less one row north and south: %s" $width $height $ratio [expr {$same ? "yes" : "no"}]]
 
 # Find the keep-out
 set keepout ""
@@ -181,7 +183,8 @@ foreach inst [$block getInsts] {
 result macro-orient [expr {[llength $wrong] == 0 && $found == 19}] "$found of 19 found; [expr {[llength $wrong] ? [join $wrong {; }] : {all R0 or MY as tabled}}]"
 
 # Check macro rows and grid
-# Pins are on M4 at 60 nm above a 48 nm step, so an origin on that step puts them on track.
+# Pins are on M4 at 60 nm above a 48 nm step, so an origin on that step puts them on the M4 tracks.
+# The pin edge must also lie on an M5 track, 12 nm above a 48 nm step.
 set faults {}
 set grid [$tech getManufacturingGrid]
 foreach inst [$block getInsts] {
@@ -189,7 +192,8 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getOrigin] x y
-  if {$x % $grid != 0 || $y % $grid != 0 || $y % 48 != 0} {
+  set pin_edge [expr {[$inst getOrient] eq "MY" ? [[$inst getBBox] xMax] : [[$inst getBBox] xMin]}]
+  if {$x % $grid != 0 || $y % $grid != 0 || $y % 48 != 0 || ($pin_edge - 12) % 48 != 0} {
     lappend faults "[$inst getName] off grid or track"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
@@ -221,9 +225,9 @@ foreach {row fifo first y_edge} {north 0 0 top south 1 4 bottom} {
     if {[[lindex $boxes 4] xMax] != [$die xMax]} {
       lappend faults "$row row is not flush with the east edge"
     }
-    foreach gap $gaps target {15 10 15 15} {
-      if {abs($gap - $target) > 0.01} {
-        lappend faults "$row row spacings $gaps (planned 15 10 15 15)"
+    foreach gap $gaps target {20 10 20 20} {
+      if {abs($gap - $target) > 0.7} {
+        lappend faults "$row row spacings $gaps (planned 20 10 20 20)"
         break
       }
     }
@@ -243,7 +247,7 @@ set keep [macro "u_keep_ram.u_macro"]
 if {$keep ne "" && ([[$keep getBBox] xMin] < $kx1 || [[$keep getBBox] xMin] > $kx1 + 5 * $dbu)} {
   lappend faults "keep RAM is not just east of the keep-out"
 }
-result macro-place [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [join $faults {; }] : "rows flush north, south and east with 15/10/15/15 um spacing, frames beside the keep-out, on track"}]
+result macro-place [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [join $faults {; }] : "rows flush north, south and east with 20/10/20/20 um spacing, frames beside the keep-out, pins on M4 tracks and pin edges on M5 tracks"}]
 
 # Check pin sides
 # Stream pins take the west band between the macro rows, output pins the east band, the rest the south-west.

@@ -283,26 +283,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Count hold cells on macro inputs
-# A cell counts if a chain of new cells leads from it to a macro input.
-set macro_hold_cells {}
-foreach pin $macro_data_pins {
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
+# Count hold cells in front of some pins
+# A cell counts if a chain of new cells leads from it to one of the pins.
+proc hold_cells_before {iterms hold_cells} {
+  set found {}
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
       }
+      if {$driver eq "" || ![dict exists $hold_cells [$driver getName]]} {
+        break
+      }
+      dict set found [$driver getName] 1
+      set net [[$driver findITerm A] getNet]
     }
-    if {$driver eq "" || ![dict exists $hold_cells [$driver getName]]} {
-      break
-    }
-    dict set macro_hold_cells [$driver getName] 1
-    set net [[$driver findITerm A] getNet]
   }
+  return $found
 }
+set macro_iterms {}
+foreach pin $macro_data_pins {
+  lappend macro_iterms [sta::sta_to_db_pin $pin]
+}
+set macro_hold_cells [hold_cells_before $macro_iterms $hold_cells]
+set scan_iterms {}
+foreach inst [scan_flops] {
+  lappend scan_iterms [$inst findITerm SI]
+}
+set scan_hold_cells [hold_cells_before $scan_iterms $hold_cells]
 
 # Legalize
 detailed_placement
@@ -378,7 +390,7 @@ puts $summary [format "hclk mean insertion delay %.1f ps at slow" [mean_clock_ar
 puts $summary "delay buffers ahead of the register tree [llength $delay_cells]"
 puts $summary [format "macro inputs missing hold before repair %d of %d (worst %.1f ps), after %d (worst %.1f ps)" \
   $macro_misses_before [llength $macro_data_pins] $macro_hold_before $macro_misses_after $macro_hold_after]
-puts $summary [format "hold cells %d, of which on macro inputs %d" [dict size $hold_cells] [dict size $macro_hold_cells]]
+puts $summary [format "hold cells %d, of which on macro inputs %d and on scan inputs %d" [dict size $hold_cells] [dict size $macro_hold_cells] [dict size $scan_hold_cells]]
 close $summary
 puts [exec cat $folder/nampa_pbc.summary]
 

@@ -5,7 +5,7 @@ read_views
 set_wire_values
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc $::env(FLOW_SDC)
+read_constraints $::env(FLOW_SDC)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -32,34 +32,6 @@ foreach inst [$block getInsts] {
 }
 puts [format "netlist: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
 
-# Size the outline
-# Utilization counts cells and macros over the core less the keep-out, at a 3:2 outline.
-set utilization 0.52
-set keepout_share 0.06
-set site_width 0.054
-set height_step 2.16
-set outline_area [expr {($cell_area + $scan_growth + $macro_area) / ($utilization * (1.0 - $keepout_share))}]
-set width [expr {round(sqrt($outline_area * 1.5) / $site_width) * $site_width}]
-set height [expr {round($width / 1.5 / $height_step) * $height_step}]
-set width [format %.3f $width]
-set height [format %.3f $height]
-puts "outline: $width x $height um"
-
-# Make the die and rows
-# Core and die are the same box, so the outline is the core.
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
-source $platform/openRoad/make_tracks.tcl
-
-# Size the keep-out
-# Its edges snap outward to sites and rows.
-set keepout_side [expr {sqrt($keepout_share * $width * $height)}]
-set keepout_x0 [expr {floor(($width / 3.0 - $keepout_side / 2.0) / $site_width) * $site_width}]
-set keepout_x1 [expr {ceil(($width / 3.0 + $keepout_side / 2.0) / $site_width) * $site_width}]
-set row_height 0.27
-set keepout_y0 [expr {floor(($height / 2.0 - $keepout_side / 2.0) / $row_height) * $row_height}]
-set keepout_y1 [expr {ceil(($height / 2.0 + $keepout_side / 2.0) / $row_height) * $row_height}]
-puts [format "keep-out: %.3f %.3f %.3f %.3f um" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
-
 # Find the macros
 # The netlist keeps hierarchy in escaped names, so matching drops the escapes first.
 proc find_macro {pattern} {
@@ -75,12 +47,81 @@ proc find_macro {pattern} {
   return [lindex $found 0]
 }
 
+# Put a macro's pin edge on track
+# The pin edge goes on an M5 track, so that a via lands on the outer end of an M4 pin, clear of the macro's own M4 rails 24 nm behind the pins.
+# The pins also lie wholly in the gcell outside the macro (the router's gcells are 0.57 um square from the die origin).
+proc on_track {inst x orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set pin_width 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin_width [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getDX]
+      break
+    }
+  }
+  set pitch [expr {round(0.048 * $dbu)}]
+  set offset [expr {round(0.012 * $dbu)}]
+  set gcell [expr {round(0.57 * $dbu)}]
+  if {$orientation eq "MY"} {
+    set edge [expr {round($x * $dbu) + [$master getWidth]}]
+    set line [expr {round(double($edge - $pin_width / 2) / $gcell) * $gcell}]
+    set track [expr {int(ceil(double($line + $pin_width - $offset) / $pitch)) * $pitch + $offset}]
+    set origin [expr {$track - [$master getWidth]}]
+  } else {
+    set edge [expr {round($x * $dbu)}]
+    set line [expr {round(double($edge + $pin_width / 2) / $gcell) * $gcell}]
+    set track [expr {int(floor(double($line - $pin_width - $offset) / $pitch)) * $pitch + $offset}]
+    set origin $track
+  }
+  return [expr {double($origin) / $dbu}]
+}
+
+# Size the outline
+# Utilization counts cells and macros over the core less the keep-out, at a 3:2 outline.
+# The width is set so that the FIFO macro, flush with the east edge, has its pins on track like the others.
+# The height is a whole number of 2.16 um steps, which keeps the north row on both the row and the M4 track grid.
+set utilization 0.52
+set keepout_share 0.06
+set height_step 2.16
+set outline_area [expr {($cell_area + $scan_growth + $macro_area) / ($utilization * (1.0 - $keepout_share))}]
+set vertex_width 33.25
+set nominal_width [expr {sqrt($outline_area * 1.5)}]
+set width [expr {[on_track [find_macro {gen_fifo_bank\[0\]\.u_fifo_ram\.u_macro}] [expr {$nominal_width - $vertex_width}] R0] + $vertex_width}]
+set height [expr {round($nominal_width / 1.5 / $height_step) * $height_step}]
+set width [format %.3f $width]
+set height [format %.3f $height]
+puts "outline: $width x $height um"
+
+# Make the die and rows
+# The rows stop one row short of the north and south edges.
+# A rail on the die edge would put half of its width and its vias outside the die.
+set row_height 0.27
+set site_width 0.054
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $row_height $width [expr {$height - $row_height}]] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Size the keep-out
+# Its edges snap outward to sites and rows.
+set keepout_side [expr {sqrt($keepout_share * $width * $height)}]
+set keepout_x0 [expr {floor(($width / 3.0 - $keepout_side / 2.0) / $site_width) * $site_width}]
+set keepout_x1 [expr {ceil(($width / 3.0 + $keepout_side / 2.0) / $site_width) * $site_width}]
+set keepout_y0 [expr {floor(($height / 2.0 - $keepout_side / 2.0) / $row_height) * $row_height}]
+set keepout_y1 [expr {ceil(($height / 2.0 + $keepout_side / 2.0) / $row_height) * $row_height}]
+puts [format "keep-out: %.3f %.3f %.3f %.3f um" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+
 proc put_macro {pattern master x y orientation} {
   set inst [find_macro $pattern]
   if {[[$inst getMaster] getName] ne $master} {
     error "[$inst getName] is a [[$inst getMaster] getName], not a $master"
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set x [on_track $inst $x $orientation]
+
+  # Place in the database, which allows a macro past the core's north and south edges
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
   puts [format "macro %-40s %-18s %8.3f %8.3f %s" [$inst getName] $master $x $y $orientation]
 }
@@ -92,9 +133,9 @@ proc on_pin_track {y} {
 # Place the vertex and FIFO rows
 # Each row runs west from the east edge: O, channel, V3, channel, V2, gap, V1, channel, V0.
 # Pins face each other across the channels, and core_clk comes in through the gap.
-set vertex_width 33.25
+# The channels are 20 um wide, because at 15 um their mouths overflowed by one or two tracks in global routing.
 set vertex_height 46.8
-set channel 15.0
+set channel 20.0
 set gap 10.0
 set fifo_x [expr {$width - $vertex_width}]
 set pair_x3 [expr {$fifo_x - $channel - $vertex_width}]
@@ -114,22 +155,25 @@ foreach {row y first fifo} [list north $north_y 0 0 south 0.0 4 1] {
 
 # Place the triangle frames west of the keep-out
 # Two columns of four face each other across a 10 um channel that holds the broadcast reads.
+# Frames in a column stand 0.48 um apart, because the lowest pin lies 48 nm above a frame's edge and the router can't reach it next to an abutting frame.
 set triangle_width 16.72
 set triangle_height 21.6
+set triangle_step [expr {$triangle_height + 0.48}]
 set triangle_channel 10.0
 set keepout_margin 2.0
 set right_x [expr {$keepout_x0 - $keepout_margin - $triangle_width}]
 set left_x [expr {$right_x - $triangle_channel - $triangle_width}]
-set block_y [on_pin_track [expr {$height / 2.0 - 2.0 * $triangle_height}]]
+set block_height [expr {3.0 * $triangle_step + $triangle_height}]
+set block_y [on_pin_track [expr {($height - $block_height) / 2.0}]]
 
 # Stop if the frames do not fit between the rows
 # A smaller netlist shrinks the outline, and then the rows must be rearranged rather than overlapped.
-if {$left_x < 0.0 || $block_y < $vertex_height + 1.0 || $block_y + 4.0 * $triangle_height > $north_y - 1.0} {
+if {$left_x < 0.0 || $block_y < $vertex_height + 1.0 || $block_y + $block_height > $north_y - 1.0} {
   error [format "triangle frames at x %.2f, y %.2f to %.2f do not fit west of the keep-out between the rows" \
-    $left_x $block_y [expr {$block_y + 4.0 * $triangle_height}]]
+    $left_x $block_y [expr {$block_y + $block_height}]]
 }
 for {set pair 0} {$pair < 4} {incr pair} {
-  set y [expr {$block_y + (3 - $pair) * $triangle_height}]
+  set y [expr {$block_y + (3 - $pair) * $triangle_step}]
   put_macro [format {gen_frame\[%d\]\.u_triangle_ram\.u_macro} [expr {2 * $pair}]] fakeram7_128x64 $left_x $y MY
   put_macro [format {gen_frame\[%d\]\.u_triangle_ram\.u_macro} [expr {2 * $pair + 1}]] fakeram7_128x64 $right_x $y R0
 }
@@ -172,18 +216,20 @@ foreach row [$block getRows] {
 }
 
 # Cut rows at macros and add taps
-# Rows keep 0.5 um from a macro's side, so that the 15 um channels keep rows of 14 um.
+# Rows keep 1.5 um from a macro's side, so that no cell competes with the macro pins' wires for the first gcells beside them.
+# With 0.5 um, one gcell beside the south row's pins stayed a track over in global routing.
 # Pieces under 2 um, as between the triangle frames and the keep-out, are dropped.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 0.5 -halo_width_y 1.0 -row_min_width 2.0
+  -halo_width_x 1.5 -halo_width_y 1.0 -row_min_width 2.0
 
 # Set routing layers
 # Signals stay on M2 to M7, and M8 and M9 are left to the power grid.
 set_routing_layers -signal M2-M7
 
 # Place the clock pin at the south gap
+# Pins on the north-south edges use M7, which carries no supply strap.
 set clock_x [expr {$pair_x1 + $vertex_width + $gap / 2.0}]
-place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
+place_pin -pin_name core_clk -layer M7 -location [list $clock_x 0] -force_to_die_boundary
 
 # Place the stream, bus and test pins
 set band_y0 [expr {$vertex_height + 2.0}]
@@ -205,6 +251,6 @@ set south_pins [port_names {h* core_rst_n scan_*}]
 set_io_pin_constraint -pin_names $stream_pins -region left:${band_y0}-${band_y1}
 set_io_pin_constraint -pin_names $output_pins -region right:${band_y0}-${band_y1}
 set_io_pin_constraint -pin_names $south_pins -region bottom:2-[expr {$pair_x0 - 2.0}]
-place_pins -hor_layers M4 -ver_layers M5
+place_pins -hor_layers M4 -ver_layers M7
 
 save_stage floorplan

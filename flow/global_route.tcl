@@ -22,8 +22,14 @@ proc overflow_count {report} {
 # Set routing layers
 # Signals use M2 to M7 and clocks M4 to M7. M8 and M9 carry the power grid alone.
 # The keep-out's M1 to M4 obstruction comes from the floorplan.
+# M4 carries the macro pins, about 8 to a gcell along a pin edge, so it keeps a smaller reserve, as M7 does.
+# M6 keeps none, because it is the one horizontal layer over the macro rows and the gcells at their pin edges were a track over with a reserve.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M3 0.20
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.10
 
 # Route
 set congestion $folder/congestion.rpt
@@ -49,6 +55,20 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 2
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+check_placement -verbose
+
+# Route again from scratch
+# The incremental route reroutes only the repaired nets and left a few gcell edges beside the macro pins a track over, which a full route clears.
+file delete $congestion
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion
+
+# Repair slew on the new routes
+# The full route lengthens a few long nets past the slew limit, and their buffers are routed incrementally.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion

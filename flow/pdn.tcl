@@ -11,22 +11,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
 # M8 and M9 straps are the block's supply pins.
-# Each M8 strap sits in the middle of a gap between M6 pairs, so the M8 pads of the M9 vias keep their spacing.
+# Each M8 strap sits in the middle of a gap between M6 pairs, which keeps it clear of the M6 straps' vias.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 21.6 -offset 3.1
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 3.1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 3.1
 
 # Join the layers
-# M9 drops straight to M6 through M7 and M8 pads, because M6 and M8 run the same way.
+# M6 reaches M8 and M9 through M7 straps under the M9 straps, 0.544 um wide, the widest M7 that the rules allow.
+# A direct stack from M6 to M9 left 1.6 um M7 pads, over the 0.64 um limit.
 # The default cut arrays from M6 up stand too close for the kit's spacing rules, so their pitch is set.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.322 0.114}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build the macro grid
@@ -65,5 +68,47 @@ foreach net_name {VDD VSS} {
 # Check both supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Refuse supply shapes outside the die and signal pins on supply shapes
+set die [$block getDieArea]
+set outside 0
+set supply_shapes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        incr outside
+      }
+      if {![$box isVia]} {
+        dict lappend supply_shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set touching {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] isSpecial]} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $supply_shapes $layer]} {
+        continue
+      }
+      foreach shape [dict get $supply_shapes $layer] {
+        lassign $shape x0 y0 x1 y1
+        if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+          lappend touching "[$bterm getName] on $layer"
+        }
+      }
+    }
+  }
+}
+puts "supply shapes outside the die: $outside"
+puts "signal pins on supply shapes: [llength $touching]"
+if {$outside > 0 || [llength $touching] > 0} {
+  error "grid faults: $outside supply shapes outside the die, pins on supply shapes [lrange $touching 0 4]"
+}
 
 save_stage pdn

@@ -98,9 +98,9 @@ def main():
     for box in keepouts:
         top.shapes(keepout).insert(db.DBox(*box))
 
-    # Draw instances
+    # Draw instances, taps and fill left out
     for name, master, x, y, orient in components:
-        if master not in sizes or master.startswith("TAPCELL"):
+        if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         w, h = sizes[master]
         if orient in ("E", "W", "FE", "FW"):

@@ -11,6 +11,10 @@ global_placement -timing_driven -density 0.60
 # Stitch the chains
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# Buffer the ports
+# Each switching port gets a buffer of its own, which also isolates the scan outputs from the chains.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
 # Repair slew, load and fanout
 # This also builds the scan enable tree.
 estimate_parasitics -placement
@@ -20,8 +24,6 @@ global_connect
 # Legalize
 detailed_placement
 check_placement -verbose
-check_power_grid -net VDD
-check_power_grid -net VSS
 estimate_parasitics -placement
 
 # Report constraint coverage
@@ -91,6 +93,9 @@ foreach {unit slack} [lsort -real -stride 2 -index 1 $unit_slack] {
 }
 close $summary
 puts [exec cat $::env(FLOW_BUILD)/place/nampa_pbc.summary]
+
+# Stop on constraint, macro or supply faults
+source $::env(FLOW_DIR)/place_checks.tcl
 
 save_stage place
 write_def $::env(FLOW_BUILD)/place/nampa_pbc.def

@@ -1,7 +1,6 @@
 # Scan stitch by location
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Split flops by clock
 set core_flops {}
@@ -20,10 +19,32 @@ foreach inst [scan_flops] {
   }
 }
 
+# Find a flop's clock gate
+# The walk goes back through buffers and inverters to the first gate, or to the port for an ungated flop.
+proc clock_gate_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # Order flops along a serpentine
-# Columns 10 um wide are walked up and down in turn, so each chain covers one compact area.
-proc serpentine {insts dbu} {
-  set column_width [expr {10.0 * $dbu}]
+# Columns 10 um wide are walked up and down in turn.
+proc serpentine {insts} {
+  set column_width [expr {10.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
@@ -38,9 +59,44 @@ proc serpentine {insts dbu} {
   return $ordered
 }
 
+# Order flops by clock gate, then by place
+# Consecutive flops behind one gate end up on nearby leaves of one subtree, so the short scan path between them sees little skew and needs no hold cell.
+# Each gate's flops follow a serpentine, and the next gate is the one whose first flop lies nearest the last flop so far.
+proc gate_order {insts} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [clock_gate_group $inst] $inst
+  }
+  set runs {}
+  dict for {gate members} $groups {
+    dict set runs $gate [serpentine $members]
+  }
+  set ordered {}
+  set last_x 0
+  set last_y 0
+  while {[dict size $runs] > 0} {
+    set nearest ""
+    set best 1e18
+    dict for {gate run} $runs {
+      lassign [[lindex $run 0] getLocation] x y
+      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $gate
+      }
+    }
+    set run [dict get $runs $nearest]
+    lappend ordered {*}$run
+    lassign [[lindex $run end] getLocation] last_x last_y
+    dict unset runs $nearest
+  }
+  puts "scan order: [llength $insts] flops behind [dict size $groups] clock gates or ports"
+  return $ordered
+}
+
 # Cut the core order into balanced chains
 set core_chains 15
-set ordered [serpentine $core_flops $dbu]
+set ordered [gate_order $core_flops]
 set total [llength $ordered]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -48,7 +104,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
   lappend chains [list core_clk [lrange $ordered $first $last]]
 }
-lappend chains [list hclk [serpentine $bus_flops $dbu]]
+lappend chains [list hclk [gate_order $bus_flops]]
 
 # Report whether a net drives anything
 proc net_used {net} {

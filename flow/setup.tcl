@@ -55,11 +55,21 @@ proc set_wire_values {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
+# Read the constraints
+# A line whose object list matches nothing is only a warning to the timer, so the flow stops on it.
+proc read_constraints {file} {
+  tee -variable messages [list read_sdc $file]
+  set unmatched [regexp -all -line {not found|does nothing} $messages]
+  if {$unmatched > 0} {
+    error "$unmatched constraint messages in $file name objects that the design lacks"
+  }
+}
+
 # Read a saved stage
 proc load_stage {stage} {
   read_db $::env(FLOW_BUILD)/$stage/nampa_pbc.odb
   set_wire_values
-  read_sdc $::env(FLOW_SDC)
+  read_constraints $::env(FLOW_SDC)
 }
 
 # Write a stage
