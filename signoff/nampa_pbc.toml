@@ -66,3 +66,9 @@ reason = "held under a four-phase handshake, changed only while the channel is i
 # activity for power
 [power]
 workload = "test=workload"
+
+# AHB-Lite inputs that the register file does not need
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]"]
+reason = "SEQ and NONSEQ transfers are decoded alike, and OUT_BASE ignores bits 4 to 0 of a write (bit 0 is CTRL.ENABLE)"
