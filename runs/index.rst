@@ -1,0 +1,187 @@
+Runs
+====
+
+Each run below decided something. Its record gives the cause, the change and the
+report lines. Setup is at SS and hold at FF, on global-route parasitics up to
+run I and on extracted parasitics for run J. Cell area and utilization are at
+placement, except for run J, where they are taken from the routed database
+(fill and taps left out). Utilization counts cells and macros over the core less
+the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflowing edges
+     - Router violations
+     - Cell area (um2)
+     - Utilization (%)
+     - Built from
+   * - 0
+     - ``01_floorplan.rst``
+     - global route
+     - -142.4
+     - -33003.5
+     - 8.0
+     - 91
+     - -
+     - 15131.4
+     - 53.6
+     - 02e8263
+   * - A
+     - ``01_floorplan.rst``
+     - global route
+     - 74.8
+     - 0.0
+     - 6.9
+     - 85
+     - -
+     - 14809.1
+     - 53.2
+     - 02e8263 + uncommitted flow changes
+   * - A2
+     - ``01_floorplan.rst``
+     - global route
+     - 47.4
+     - 0.0
+     - 8.3
+     - 81
+     - -
+     - 14796.9
+     - 53.2
+     - 02e8263 + uncommitted flow changes
+   * - A3
+     - ``03_global_route.rst``
+     - global route
+     - 51.0
+     - 0.0
+     - 8.6
+     - 1
+     - -
+     - 14796.9
+     - 53.2
+     - 02e8263 + uncommitted flow changes
+   * - B
+     - ``02_scan_order.rst``
+     - global route
+     - 63.1
+     - 0.0
+     - 7.8
+     - 2
+     - -
+     - 14800.5
+     - 53.2
+     - 02e8263 + uncommitted flow changes
+   * - C
+     - ``03_global_route.rst``
+     - global route
+     - 78.7
+     - 0.0
+     - 7.7
+     - 1
+     - -
+     - 14800.5
+     - 53.2
+     - 02e8263 + uncommitted flow changes
+   * - D
+     - ``03_global_route.rst``
+     - global route
+     - 80.1
+     - 0.0
+     - 8.0
+     - 1
+     - -
+     - 14804.7
+     - 53.2
+     - 02e8263 + uncommitted flow changes
+   * - E
+     - ``03_global_route.rst``
+     - global route
+     - 96.4
+     - 0.0
+     - 8.0
+     - 3
+     - -
+     - 14804.7
+     - 53.2
+     - 02e8263 + uncommitted flow changes
+   * - F
+     - ``03_global_route.rst``
+     - global route
+     - 73.8
+     - 0.0
+     - 7.5
+     - 2
+     - -
+     - 14804.7
+     - 53.2
+     - 02e8263 + uncommitted flow changes
+   * - G
+     - ``03_global_route.rst``
+     - global route
+     - 82.6
+     - 0.0
+     - 8.0
+     - 0
+     - -
+     - 14804.7
+     - 53.2
+     - 02e8263 + uncommitted flow changes
+   * - H
+     - ``04_route.rst``
+     - detailed route
+     - 82.6
+     - 0.0
+     - 8.0
+     - 0
+     - 495
+     - 14804.7
+     - 53.2
+     - 02e8263 + uncommitted flow changes
+   * - I
+     - ``04_route.rst``
+     - detailed route
+     - 66.4
+     - 0.0
+     - 8.0
+     - 0
+     - 6
+     - 14801.4
+     - 53.2
+     - 02e8263 + uncommitted flow changes
+   * - J
+     - ``04_route.rst``
+     - GDS and views
+     - 86.4
+     - 0.0
+     - 6.8
+     - 0
+     - 0
+     - 15447.6
+     - 54.3
+     - 02e8263 + uncommitted flow changes
+   * - L
+     - ``05_signoff.rst``
+     - GDS and views
+     - 92.7
+     - 0.0
+     - 6.4
+     - 0
+     - 0
+     - 15464.0
+     - 54.3
+     - 02e8263 + uncommitted flow changes
+
+Run 0 is the committed flow, before this series. It timed ``scan_en`` to every
+SE pin for setup. Runs A to L read the functional constraints with the setup
+false path from ``scan_en`` that the flow-only branch gained, which was not yet
+committed when they ran.
+
+The full sign-off of run J, and run L, which mends its layout failures, are
+recorded in ``05_signoff.rst``. Run K rebuilt run J from its scripts, with only comments changed, and
+wrote the same DEF.
