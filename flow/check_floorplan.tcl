@@ -116,16 +116,41 @@ foreach net [$block getNets] {
     }
   }
 }
+# Look for routed signal wires below M5 in the keep-out
+# Only nets whose wires reach into the keep-out are walked shape by shape.
 set wired 0
+set low_wires 0
+set shape [odb::dbShape]
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr wired
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr wired
+  if {![overlaps [$wire getBBox] $kx0 $ky0 $kx1 $ky1]} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set level [[$via getBottomLayer] getRoutingLevel]
+    } else {
+      set level [[$shape getTechLayer] getRoutingLevel]
+    }
+    if {$level <= 4 && [$shape xMin] < $kx1 && [$shape xMax] > $kx0 && [$shape yMin] < $ky1 && [$shape yMax] > $ky0} {
+      incr low_wires
+    }
   }
 }
-result keep-out-metal [expr {$low_shapes == 0 && $wired == 0}] "$low_shapes supply shapes on M1 to M4 inside, $wired signal nets routed (their wires are judged after routing)"
+result keep-out-metal [expr {$low_shapes == 0 && $low_wires == 0}] "$low_shapes supply shapes and $low_wires signal shapes on M1 to M4 inside ($wired nets routed)"
 
 # Check utilization
-# Cells and macros over the core less the keep-out, taps left out.
+# Cells and macros over the core less the keep-out, taps, fill and decaps left out.
 # The outline is sized to 52 % on the scan netlist, and rounding it to sites and rows moves that by under 0.5 points.
 # Repair in placement may then grow the cell area by up to 10 %, about 2.5 points here, where cells are under half of the sum.
 set cell_area 0.0
@@ -135,7 +160,7 @@ foreach inst [$block getInsts] {
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match DECAP* [$master getName]] && ![string match FILLER* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -317,6 +342,22 @@ result supply-pins [expr {[llength $supply_faults] == 0}] "supply pins on M8 and
 
 # Check routing layers
 set low [$block getMinRoutingLayer]
+# Check the SLVT share
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+result slvt-share [expr {$logic_cells > 0 && $slvt_share <= 32.0}] [format "%.1f %% (%d of %d cells, at most 32)" $slvt_share $slvt_cells $logic_cells]
+
 set high [$block getMaxRoutingLayer]
 set low_name [expr {$low > 0 ? [[$tech findRoutingLayer $low] getName] : "unset"}]
 set high_name [expr {$high > 0 ? [[$tech findRoutingLayer $high] getName] : "unset"}]
@@ -347,7 +388,7 @@ proc chain_loads {net} {
       set master [[[$iterm getInst] getMaster] getName]
       if {$pin eq "SI"} {
         lappend flops [$iterm getInst]
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {$pin eq "A" && [regexp {^(CK)?(BUF|INV)|^HB} $master]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
       }
     }
