@@ -267,9 +267,19 @@ Sizes and margins
 Outline
 -------
 
-Utilization is the standard-cell area of the scan netlist plus the macro area,
-over the core area less the keep-out. The core fills the outline. The cell
-area below is an estimate that the first synthesis replaces.
+Utilization is the standard-cell area plus the macro area, over the core area
+less the keep-out, with taps and fill left out. The first estimate, 50,000
+cells at about 0.19 um2, gave a 293.3 x 195.5 um outline. The first synthesis
+counted 88,289 cells at 8 lanes, so the outline is sized from the synthesized
+netlist instead.
+
+The floorplan script measures the netlist and counts each flop at the area of
+the scan flop that replaces it. It sizes a 3:2 outline so that this scan
+netlist and the macros fill 52 % of the area outside a keep-out of 6 %. It then
+rounds the height to whole steps of 2.16 um, which keeps the north row on the
+row and M4 track grids, and sets the width so that the FIFO macro, flush with
+the east edge, has its pins on track. The netlist figures below are those that
+the floorplan stage reported for run L.
 
 .. list-table::
    :header-rows: 1
@@ -281,48 +291,149 @@ area below is an estimate that the first synthesis replaces.
    * - Macro area
      - 10 x 33.25 x 46.8 + 8 x 16.72 x 21.6 + 8.36 x 33.6
      - 18,731 um2
-   * - Cell area (estimate)
-     - 50,000 cells at about 0.19 um2
-     - 9,300 um2
+   * - Cell area of the scan netlist
+     - 12,292.7 synthesized + 1,835.7 for the scan flops
+     - 14,128 um2
    * - Area outside the keep-out
-     - (9,300 + 18,731) / 0.52
-     - 53,906 um2
-   * - Outline
-     - 53,906 / (1 - 0.06)
-     - 57,347 um2
-   * - Width and height (3:2)
-     - sqrt(1.5 x 57,347) and 2/3 of it
-     - 293.3 x 195.5 um
+     - (14,128 + 18,731) / 0.52
+     - 63,191 um2
+   * - Outline before rounding
+     - 63,191 / (1 - 0.06)
+     - 67,225 um2
+   * - Width before rounding
+     - sqrt(1.5 x 67,225)
+     - 317.55 um
+   * - Height
+     - 317.55 / 1.5 = 211.70, rounded to 98 steps of 2.16
+     - 211.680 um
+   * - Width
+     - FIFO macro at 317.55 - 33.25 = 284.30, on track at 284.364, plus 33.25
+     - 317.614 um
+   * - Die
+     - 317.614 x 211.680
+     - 67,232.5 um2
+   * - Core
+     - 317.574 (5,881 whole sites) x (211.680 - 2 x 0.27)
+     - 67,052.6 um2
 
-The outline is fixed at RTL freeze. RTL freeze is not yet declared.
+The core is the die less one row north and south, so that the edge rails and
+their vias lie inside the die. The scan netlist grows in placement, the clock
+tree and hold repair, so you measure utilization on the built layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Arithmetic
+     - Value
+   * - Keep-out
+     - 63.56 x 63.72
+     - 4,050 um2
+   * - Core less the keep-out
+     - 67,052.6 - 4,050
+     - 63,003 um2
+   * - Cell area at placement, run 0
+     -
+     - 15,131 um2
+   * - Utilization at placement, run 0
+     - (15,131 + 18,731) / (67,232.5 - 4,050)
+     - 53.6 %
+   * - Cell area routed, run L
+     -
+     - 15,464 um2
+   * - Utilization routed, run L
+     - (15,464 + 18,731) / 63,003
+     - 54.3 %
+
+Run 0 counted the whole die as core, because its rows still reached the north
+and south edges. The floorplan check allows 51.5 to 54.5 %. Rounding to sites
+and rows moves the 52 % by under 0.5 points, and repair may add up to 10 % to
+the cell area, about 2.5 points. Sign-off counts utilization its own way and
+gave 51.3 % on run J.
+
+RTL freeze
+----------
+
+RTL freeze is declared at the netlist synthesized from the RTL of commit
+90137ac and later. Commit 90137ac is the last one that changed ``rtl/``. The
+outline is fixed at freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die
+     - 317.614 x 211.680 um
+   * - ``die_area_um2``
+     - 67,232.5
+   * - Core
+     - 317.574 x 211.140 um, 67,052.6 um2
+   * - Utilization
+     - 54.3 %, routed run L
+
+After freeze you change the RTL only for a reason from a report, a review or a
+failing test.
 
 Keep-out
 --------
 
-The keep-out is 6 % of the outline, 0.06 x 57,347 = 3,441 um2, a square of
-58.7 um. Its center is one third of the width in from the west edge and half
-the height up, at (97.8, 97.8) um, so it spans 68.4 to 127.1 um in both x and
-y.
+The keep-out is 6 % of the outline, 0.06 x 67,232.5 = 4,034 um2, a square of
+63.51 um. Its center is one third of the width in from the west edge and half
+the height up. Its edges snap outward to whole sites (0.054 um) in x and whole
+rows (0.27 um) in y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Span in x
+     - 74.088 to 137.646 um
+   * - Span in y
+     - 73.980 to 137.700 um
+   * - Size
+     - 63.56 x 63.72 um, 4,050 um2
+   * - Center
+     - (105.87, 105.84) um
+   * - Share of the outline
+     - 6.02 %
+
+The floorplan check accepts 6 to 6.5 % of the outline, with the center within
+0.3 um of its place.
 
 Rows and channels
 -----------------
 
-Each macro row holds two facing pairs of vertex frames, a 15 um channel inside
-each pair, a 10 um gap between the pairs, and a 15 um channel before the output
-macro. A row is therefore 5 x 33.25 + 3 x 15 + 10 = 221.25 um long. Placed flush
-with the east edge, it leaves 293.3 - 221.3 = 72.0 um for the west column. The
-band between the two rows is 195.5 - 2 x 46.8 = 101.9 um high and holds the
-keep-out with 21.6 um to spare above and below it.
+Each macro row holds two facing pairs of vertex frames, a 20 um channel inside
+each pair, a 10 um gap between the pairs, and a 20 um channel before the output
+macro. A row is therefore 5 x 33.25 + 3 x 20 + 10 = 236.25 um long. Flush with
+the east edge, it leaves 317.61 - 236.25 = 81.4 um for the west column. Each
+macro then moves by under a gcell so that its pin edge lies on an M5 track,
+which changes the channels and the gap by under 0.4 um. The band between the
+two rows is 211.68 - 2 x 46.8 = 118.08 um high and holds the keep-out with
+27.18 um to spare above and below it.
 
-About 530 wires leave a channel toward the middle band: the 256-bit write bus,
-the 256-bit read bus and about 16 address and enable wires. They run north or
-south on the vertical layers. The ASAP7 technology LEF gives M3 a pitch of
-0.036 um, M5 0.048 um and M7 0.064 um, so a 15 um channel has 416 + 312 + 234 =
-962 vertical tracks, and the channel's wires take 55 % of them. The macros
-block M1 to M4 only, so M5 and M7 also run over them.
+The channels were first planned at 15 um. Run 0 built them so, and their mouths
+overflowed by one or two tracks in global routing, so they are 20 um wide.
+
+About 530 wires leave a channel toward the middle band (an estimate). They are
+the 256-bit write bus, the 256-bit read bus and about 16 address and enable
+wires, and they run north or south on the vertical layers. The ASAP7
+technology LEF gives M3 a pitch of 0.036 um, M5 0.048 um and M7 0.064 um, so a
+20 um channel has 555 + 416 + 312 = 1,283 vertical tracks, and the channel's
+wires take 41 % of them.
+Global routing holds back 20 % of M3 and M5 and 10 % of M7, which leaves about
+1,056 tracks, and the wires take 50 % of those. The macros block M1 to M4 only,
+so M5 and M7 also run over them.
 
 If the rows need more width than 52 % utilization gives, you rearrange the
-rows rather than change the utilization.
+rows rather than change the utilization. The floorplan script stops when the
+triangle frames do not fit west of the keep-out between the rows, as happens
+when a smaller netlist shrinks the outline.
 
 Timing budget
 -------------
@@ -399,25 +510,26 @@ The data flows west to east. The geometry pipe enters at the middle of the
 west edge, the triangle frames sit west of the keep-out, the lanes east of it,
 and the gather, arbiter and FIFO read side at the east end, next to the
 ``pb_*`` pins. The two macro rows lie along the north and south edges, flush
-with the east edge. Positions below are at the estimated outline. The
-floorplan script derives them from the outline and finds each macro by its
-instance name.
+with the east edge. The floorplan script derives every position from the
+outline, puts each macro's pin edge on an M5 track, and finds each macro by its
+instance name. Positions below are those of the built outline. The placer
+places the units, and no region holds them where the figure shows them.
 
 .. code-block:: text
 
-   y=195.5  +--------+--------+----+--------+---+--------+----+--------+----+--------+
+   y=211.68 +--------+--------+----+--------+---+--------+----+--------+----+--------+
             | union  |   V0   | ch |   V1   |gap|   V2   | ch |   V3   | ch |   O0   |
-   y=148.7  |        +--------+----+--------+---+--------+----+--------+----+--------+
+   y=164.88 |        +--------+----+--------+---+--------+----+--------+----+--------+
             |        +-------+                                                       |
    west     |        | T0 T1 | +--------+ +--+                                       |  east
    vin_*    |ingress | T2 T3 | |keep-out| |K |  prefix sum  broadcast  gather        |  pb_*
-   tin_*    |        | T4 T5 | | 59x59  | |  |  lanes 0-3   lanes 4-7  arbiter       |
+   tin_*    |        | T4 T5 | | 64x64  | |  |  lanes 0-3   lanes 4-7  arbiter       |
             |        | T6 T7 | +--------+ +--+                         FIFO, skid    |
             |        +-------+                                                       |
    y=46.8   | regs   +--------+----+--------+---+--------+----+--------+----+--------+
             |        |   V4   | ch |   V5   |gap|   V6   | ch |   V7   | ch |   O1   |
    y=0      +--------+--------+----+--------+---+--------+----+--------+----+--------+
-   x (um)   0        72.0                   153.5                      260.0     293.3
+   x (um)   0        81.4                   167.7                      284.4     317.6
              h*, hclk, resets, scan        core_clk
 
 In the figure T0 to T7 are the triangle frames, V0 to V7 the vertex frames, O0
@@ -433,11 +545,11 @@ and O1 the output FIFO macros and K the keep RAM.
      - Orientation
    * - V0, V1, V2, V3
      - ``gen_frame[0..3].u_vertex_ram``
-     - x 72.0, 120.3, 163.5, 211.8, y 148.7
+     - x 81.386, 134.460, 177.722, 230.796, y 164.880
      - MY, R0, MY, R0
    * - O0
      - ``gen_fifo_bank[0].u_fifo_ram``
-     - x 260.0, y 148.7
+     - x 284.364, y 164.880
      - R0
    * - V4, V5, V6, V7
      - ``gen_frame[4..7].u_vertex_ram``
@@ -445,17 +557,23 @@ and O1 the output FIFO macros and K the keep RAM.
      - as V0 to V3
    * - O1
      - ``gen_fifo_bank[1].u_fifo_ram``
-     - x 260.0, y 0
+     - x 284.364, y 0
      - R0
    * - T0 to T7
      - ``gen_frame[0..7].u_triangle_ram``
-     - a 2 x 4 block of 43.4 x 86.4 um, east edge just west of the keep-out,
-       centered on its height
+     - left column x 28.940, right column x 55.260, rows at y 128.160 (T0,
+       T1), 106.080, 84.000 and 61.920 (T6, T7)
      - left column MY, right column R0
    * - Keep RAM
      - ``u_keep_ram``
-     - just east of the keep-out, centered on its height
+     - x 139.876, y 89.040
      - MY
+
+The triangle frames form a 2 x 4 block about 2 um west of the keep-out,
+centered on the die's height. Frames in a column stand 0.48 um apart, because
+the lowest pin of a frame lies 48 nm above its edge and the router cannot reach
+it beside an abutting frame. The keep RAM sits about 2 um east of the keep-out,
+centered on the die's height.
 
 The fakeram pins all lie on one edge, on M4, so the macros stay R0 or MY and
 never turn by 90 degrees. Each vertex pair faces its channel, where the pair's
@@ -464,11 +582,14 @@ each other in pairs across a 10 um channel. The channel between V3 (V7) and O0
 (O1) takes the FIFO's pins, and the keep RAM's pins face east toward the
 prefix-sum unit.
 
-The keep-out holds no cell, macro, row or M1 to M4 shape, power included. M5 to
-M7 may cross it. The triangle broadcast leaves the T channel, crosses the
-keep-out on M5 to M7 and is registered again at each lane. The vertex write bus
-meets each vertex pair in its channel, and the read data leaves the four
-channels toward the gather and the FIFO at the east end.
+The keep-out holds no cell, macro, row or M1 to M4 shape, power included. Its
+rows are removed, with one more row above and below, because a row's rail
+straddles its edge. Elsewhere rows keep 1.5 um from a macro's side, and pieces
+under 2 um are dropped. M5 to M7 may cross the keep-out. The triangle broadcast
+leaves the T channel, crosses the keep-out on M5 to M7 and is registered again
+at each lane. The vertex write bus meets each vertex pair in its channel, and
+the read data leaves the four channels toward the gather and the FIFO at the
+east end.
 
 .. list-table::
    :header-rows: 1
@@ -480,52 +601,130 @@ channels toward the gather and the FIFO at the east end.
      - Layer
    * - West
      - ``vin_*``, ``tin_*`` (326)
-     - middle band, y 46.8 to 148.7
+     - middle band, y 48.8 to 162.9
      - M4
    * - East
      - ``pb_*`` (285)
-     - middle band, y 46.8 to 148.7
+     - middle band, y 48.8 to 162.9
      - M4
    * - South
      - ``h*`` (82), ``hclk``, ``hresetn``, ``core_rst_n``, ``scan_*`` (33)
-     - west column, x 0 to 72
-     - M5
+     - west column, x 2 to 79.4
+     - M7
    * - South
      - ``core_clk``
-     - the 10 um gap, x about 158.5
-     - M5
+     - the 10 um gap, x about 172.9
+     - M7
 
-No macro touches the middle band of the east or west edge. The supply pins are
-the M8 and M9 straps of the power grid.
+No macro touches the middle band of the east or west edge. The north and south
+pins are on M7, and the grid stage stops if a signal pin touches a supply
+shape. Placement puts a ``BUFx2_ASAP7_75t_L`` on every switching port after the
+scan stitch, which also isolates the scan outputs from the chains. In run L no
+port meets a cell other than its buffer. The supply pins are the M8 and M9
+straps of the power grid.
 
 Clocking
 ========
 
-``core_clk`` enters the south edge in the gap between the vertex pairs and runs
-north on a trunk into the middle band. The branch to the 20 macro clock pins
-(one per 64x256 and 128x64 macro, ``rclk`` and ``wclk`` on the keep RAM) is
-taken off the trunk ahead of the register tree, so the macros are clocked
-early by the offset derived above. Every macro clock pin must see that offset,
-so the branch is balanced across both rows, the triangle block and the keep
-RAM.
+``core_clk`` enters the south edge on M7 in the 10 um gap between V5 and V6.
+The tree is built in two steps.
 
-The register tree drives the flops and the clock gates. Every gate is a
-``pbc_clock_gate`` wrapper around an ``ICGx*`` cell whose test enable is
-``scan_en``. The RTL has gates for each lane, each remap-table bank, each
-quadrant of the union masks, the index beat buffers, the register file and the
-vertex read registers, and synthesis may infer more. Gated and ungated flops
-are balanced together, and the port registers are kept near the mean arrival
-because the port budgets count from it.
+The register tree comes first, with the macro clock pins taken off the clock.
+It drives the flops and the clock gates. Every gate is a ``pbc_clock_gate``
+wrapper around an ``ICGx*`` cell whose test enable is ``scan_en``. The RTL has
+gates for each lane, each remap-table bank, each quadrant of the union masks,
+the index beat buffers, the register file and the vertex read registers, and
+synthesis may infer more. Gated and ungated flops are balanced together, and
+the port registers are kept near the mean arrival because the port budgets
+count from it. Clock wires use M4 to M7.
+
+The 20 macro clock pins (one per 64x256 and 128x64 macro, ``rclk`` and
+``wclk`` on the keep RAM) then hang on a branch of their own. Its root sits at
+the clock pin and feeds the south row's driver and a center buffer beside the
+keep RAM. The center buffer feeds the north row's driver, the triangle frames'
+driver and the keep RAM's leaf. Each leaf buffer drives one macro, or the
+facing pair across a channel, because each clock pin loads 25 fF. A region
+that the branch reaches more than 20 ps before the latest region gets delay
+buffers ahead of its driver, so every macro clock pin sees nearly the same
+offset.
+
+The branch alone reaches the far macros about as late as the register tree
+reaches the registers. The offset is therefore made by delay buffers between
+the clock pin and the register tree's root. They are added until the latest
+macro leads the registers' mean arrival by 55 ps at FF, 5 ps over the 50 ps
+needed, and no further, because each one widens the derate gap on port paths.
+The run records do not give the offset at SS, so the 90 ps above stays an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Value
+   * - Clock latency at SS (sign-off)
+     - J
+     - 389 ps
+   * - Clock skew, port skew (sign-off)
+     - J
+     - 25.1 ps, 11.8 ps
+   * - Hold cells on macro inputs
+     - A2, B, J
+     - 0
+   * - Hold cells (on scan inputs)
+     - L
+     - 1,617 (566)
 
 ``hclk`` has its own small tree from its pin at the south-west to the register
-file and the ``hclk`` side of the crossings.
+file and the ``hclk`` side of the crossings. A clock that the tree builder
+leaves on its port net, as it may with ten registers or fewer, gets a buffer of
+its own.
 
 Power grid
 ==========
 
-M1 and M2 carry the row rails. M5 and M6 carry straps, which also strap the
-macros' M4 rails. M8 and M9 carry the wide straps that are the block's supply
-pins. Signals use M1 to M7 only. The keep-out has no rails or straps below M5.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - row rails
+     - 0.018
+     - every row edge
+   * - M5
+     - straps, which also take the macros' M4 rails
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps under the M9 straps
+     - 0.544
+     - 21.6
+   * - M8, M9
+     - straps, the block's supply pins
+     - 1.6
+     - 21.6
+
+The rows stop one row short of the north and south edges, so the edge rails and
+their vias lie inside the die. M2 joins M5 directly. The M7 straps, the widest
+M7 that the rules allow, join M6 to M8 and M9. The cuts from M6 to M7 and from
+M7 to M8 (V6 and V7) stand at a 78 nm pitch, and those from M8 to M9 at
+114 nm, because the default cut arrays stand too close for the kit's spacing
+rules. Run J stacked M6 straight to M9, which left 1.6 um M7 pads and V6 cuts
+under 45 nm apart, and sign-off flagged both. Run L has the M7 straps and has
+not been through sign-off.
+
+The supply pins are the M8 and M9 straps alone. The grid stage stops on a
+supply shape outside the die or a signal pin that touches a supply shape.
+Signals use M2 to M7, and M8 and M9 carry the grid alone. The keep-out has no
+rails or straps below M5. Sign-off measured a static drop of 17.6 mV (2.51 %)
+on run J, within the 21 mV budget.
 
 Scan
 ====
