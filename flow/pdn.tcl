@@ -12,14 +12,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the core grid
 # M8 and M9 straps are the block's supply pins.
 # Each M8 strap sits in the middle of a gap between M6 pairs, which keeps it clear of the M6 straps' vias.
+# M7 to M9 stand at a 10.8 um pitch: at 21.6 um the static drop at the triangle frames was 3.49 %,
+# since every path from M6 up passes the cut arrays under a 0.544 um M7 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 21.6 -offset 3.1
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 3.1
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 3.1
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 3.1
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.1
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.1
 
 # Join the layers
 # M6 reaches M8 and M9 through M7 straps under the M9 straps, 0.544 um wide, the widest M7 that the rules allow.
