@@ -38,7 +38,7 @@ define run_stage
 	  echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/$(1)/$(1).log
 endef
 
-.PHONY: floorplan pdn scan place picture check check-fails place-fails early ci flow-clean FORCE
+.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails place-fails early ci flow-clean FORCE
 
 # Floorplan
 $(BUILD_DIR)/floorplan/inputs.md5: flow/setup.tcl flow/floorplan.tcl $(NETLIST) $(FLOW_SDC) FORCE
@@ -102,6 +102,21 @@ check-fails: $(BUILD_DIR)/place/nampa_pbc.odb
 	grep -q "^FAIL  macro-orient" $(BUILD_DIR)/check/turned.log
 	grep "^FAIL" $(BUILD_DIR)/check/turned.log
 
+# Floorplan check on the routed database
+check-final: $(BUILD_DIR)/final/nampa_pbc.odb
+	@mkdir -p $(BUILD_DIR)/check
+	CHECK_DB=$(FLOW_BUILD)/final/nampa_pbc.odb $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check/final.log
+	! grep -q "^FAIL" $(BUILD_DIR)/check/final.log
+
+# The check must fail on a routed design with a signal wire in the keep-out
+check-final-fails: $(BUILD_DIR)/final/nampa_pbc.odb
+	@mkdir -p $(BUILD_DIR)/check
+	CHECK_SOURCE=$(FLOW_BUILD)/final/nampa_pbc.odb CHECK_DB=$(FLOW_BUILD)/check/keepout_wire.odb $(PNR_RUN) tests/cases/keepout_wire.tcl
+	if CHECK_DB=$(FLOW_BUILD)/check/keepout_wire.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/check/keepout_wire.log 2>&1; then \
+	  echo "check passed a signal wire in the keep-out"; exit 1; fi
+	grep -q "^FAIL  keep-out-metal" $(BUILD_DIR)/check/keepout_wire.log
+	grep "^FAIL" $(BUILD_DIR)/check/keepout_wire.log
+
 # The placement checks must fail on each kind of fault
 PLACE_FAULTS := sdc endpoint macro supply
 
@@ -140,6 +155,8 @@ include flow/backend.mk
 .PHONY: signoff
 signoff:
 	$(MAKE) place check finish gds views
+	$(MAKE) check-final check-final-fails
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v
 	$(MAKE) reset-sim
+	$(MAKE) reset-sim-netlist RESET_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v RESET_PLUSARGS=+scan_out_free RESET_SIM_DIR=$(BUILD_DIR)/checks/reset_final
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD_DIR)/signoff/full
