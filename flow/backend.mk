@@ -1,7 +1,7 @@
 # Clock tree, routing and hand-off views
 # The including Makefile gives BUILD_DIR, FLOW_SDC, PNR_RUN, record_inputs and run_stage.
 
-.PHONY: cts global_route route finish gds views backend-clean
+.PHONY: cts global_route route eco finish gds views backend-clean
 
 # Clock tree
 $(BUILD_DIR)/cts/inputs.md5: flow/setup.tcl flow/cts.tcl $(BUILD_DIR)/place/nampa_pbc.odb $(FLOW_SDC) FORCE
@@ -43,8 +43,17 @@ $(BUILD_DIR)/route/nampa_pbc.odb: $(BUILD_DIR)/route/inputs.md5
 
 route: $(BUILD_DIR)/route/nampa_pbc.odb
 
+# Hold ECO on the routed design
+$(BUILD_DIR)/eco/inputs.md5: flow/setup.tcl flow/eco.tcl $(BUILD_DIR)/route/nampa_pbc.odb $(FLOW_SDC) FORCE
+	$(record_inputs)
+
+$(BUILD_DIR)/eco/nampa_pbc.odb: $(BUILD_DIR)/eco/inputs.md5
+	$(call run_stage,eco,eco.tcl)
+
+eco: $(BUILD_DIR)/eco/nampa_pbc.odb
+
 # Fill, final netlist and parasitics
-$(BUILD_DIR)/final/inputs.md5: flow/setup.tcl flow/finish.tcl $(BUILD_DIR)/route/nampa_pbc.odb $(FLOW_SDC) FORCE
+$(BUILD_DIR)/final/inputs.md5: flow/setup.tcl flow/finish.tcl $(BUILD_DIR)/eco/nampa_pbc.odb $(FLOW_SDC) FORCE
 	$(record_inputs)
 
 $(BUILD_DIR)/final/nampa_pbc.odb: $(BUILD_DIR)/final/inputs.md5
@@ -80,4 +89,4 @@ $(BUILD_DIR)/views/nampa_pbc.lef: $(BUILD_DIR)/views/nampa_pbc_slow.lib
 views: $(BUILD_DIR)/views/nampa_pbc_slow.lib $(BUILD_DIR)/views/nampa_pbc_fast.lib $(BUILD_DIR)/views/nampa_pbc.lef
 
 backend-clean:
-	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/route $(BUILD_DIR)/final $(BUILD_DIR)/views
+	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/global_route $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final $(BUILD_DIR)/views

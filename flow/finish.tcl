@@ -3,7 +3,7 @@
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
