@@ -34,6 +34,7 @@ read_spef $folder/nampa_pbc.spef
 # Report timing on the extracted wires
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $folder/setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $folder/hold_fast.rpt
+report_checks -path_delay min -corner slow -group_path_count 5 -format end > $folder/hold_slow.rpt
 report_checks -path_delay max -corner slow -format full_clock_expanded > $folder/setup_slow_path.rpt
 report_checks -path_delay min -corner fast -format full_clock_expanded > $folder/hold_fast_path.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
@@ -60,6 +61,7 @@ foreach inst [$block getInsts] {
 set summary [open $folder/nampa_pbc.summary w]
 puts $summary [format "setup WNS %.1f ps, TNS %.1f ps at SS" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
 puts $summary [format "hold WNS %.1f ps, TNS %.1f ps at FF" [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+puts $summary [format "hold WNS %.1f ps, TNS %.1f ps at SS" [worst_slack -min -corner slow] [total_negative_slack -min -corner slow]]
 puts $summary [format "cells %d, cell area %.1f um2, fillers %d" $cell_count $cell_area $filler_count]
 close $summary
 puts [exec cat $folder/nampa_pbc.summary]
