@@ -705,11 +705,11 @@ Power grid
    * - M7
      - straps under the M9 straps
      - 0.544
-     - 21.6
+     - 10.8
    * - M8, M9
      - straps, the block's supply pins
      - 1.6
-     - 21.6
+     - 10.8
 
 The rows stop one row short of the north and south edges, so the edge rails and
 their vias lie inside the die. M2 joins M5 directly. The M7 straps, the widest
@@ -717,14 +717,20 @@ M7 that the rules allow, join M6 to M8 and M9. The cuts from M6 to M7 and from
 M7 to M8 (V6 and V7) stand at a 78 nm pitch, and those from M8 to M9 at
 114 nm, because the default cut arrays stand too close for the kit's spacing
 rules. Run J stacked M6 straight to M9, which left 1.6 um M7 pads and V6 cuts
-under 45 nm apart, and sign-off flagged both. Run L has the M7 straps and has
-not been through sign-off.
+under 45 nm apart, and sign-off flagged both. Run L, with the M7 straps at a
+21.6 um pitch, passed DRC, but its static drop was 3.49 % on VDD at the triangle
+frames: every path from M6 up passes the cut arrays under one 0.544 um M7
+strap. Run M halves the pitch of M7 to M9 to 10.8 um, which doubles those
+arrays and the supply pins, and brings the drop to 1.70 % on VDD and 1.69 % on
+VSS. The M7 straps now cover a tenth of M7's width (two 0.544 um straps in each
+10.8 um) in place of a twentieth, and setup at SS went from 92.7 to 71.6 ps in
+the flow's own extraction.
 
 The supply pins are the M8 and M9 straps alone. The grid stage stops on a
 supply shape outside the die or a signal pin that touches a supply shape.
 Signals use M2 to M7, and M8 and M9 carry the grid alone. The keep-out has no
-rails or straps below M5. Sign-off measured a static drop of 17.6 mV (2.51 %)
-on run J, within the 21 mV budget.
+rails or straps below M5. The drop figures above are the sign-off's, which
+feeds each rail over its M9 pins and injects each macro's current at one node.
 
 Scan
 ====

@@ -176,6 +176,28 @@ the keep-out.
      - 15464.0
      - 54.3
      - 02e8263 + uncommitted flow changes
+   * - M
+     - ``06_grid.rst``
+     - GDS and views
+     - 71.6
+     - 0.0
+     - 7.7
+     - 0
+     - 0
+     - 14849.5
+     - 53.1
+     - be33c39
+   * - N
+     - ``06_grid.rst``
+     - hold ECO, GDS and views
+     - 71.6
+     - 0.0
+     - 9.0
+     - 0
+     - 0
+     - 15424.1
+     - 54.1
+     - ce73c87
 
 Run 0 is the committed flow, before this series. It timed ``scan_en`` to every
 SE pin for setup. Runs A to L read the functional constraints with the setup
@@ -183,5 +205,8 @@ false path from ``scan_en`` that the flow-only branch gained, which was not yet
 committed when they ran.
 
 The full sign-off of run J, and run L, which mends its layout failures, are
-recorded in ``05_signoff.rst``. Run K rebuilt run J from its scripts, with only comments changed, and
+recorded in ``05_signoff.rst``. Run M halves the pitch of the upper straps for
+IR drop, and run N adds the hold ECO on the routed design
+(``06_grid.rst``); for run M the area and utilization are at placement, for
+run N on the final database. Run K rebuilt run J from its scripts, with only comments changed, and
 wrote the same DEF.

@@ -1,0 +1,164 @@
+Denser upper straps and the hold ECO
+====================================
+
+Run L's full sign-off (full2) failed only on static IR drop: 3.49 % on VDD
+(24.4 mV) and 3.39 % on VSS against 3 %, at the triangle frames west of the
+keep-out. The average drop was 2.56 mV, so the grid as a whole was sound and
+the loss was local to the frames, where each macro's current enters at one
+node. Every path from the M6 straps to the M9 pins passes the V6 and V7 arrays
+under one 0.544 um M7 strap, and at a 21.6 um pitch there were few of them.
+Run J, with direct M6 to M9 stacks and more cuts, had read 2.51 % before its
+DRC failures forced the M7 straps.
+
+Run M
+-----
+
+Run M halves the pitch of the M7, M8 and M9 straps to 10.8 um, offsets
+unchanged, so that each 10.8 um holds one VDD and one VSS strap on each of the
+three layers. Nothing else changed. It was first built in a copy of the
+project (``--only ir`` there), then rebuilt in the project from commit
+be33c39.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run L
+     - Run M
+   * - Static drop, VDD (sign-off ``ir``)
+     - 3.49 % (24.4 mV)
+     - 1.70 % (11.9 mV)
+   * - Static drop, VSS
+     - 3.39 % (23.7 mV)
+     - 1.69 % (11.8 mV)
+   * - Supply pin shapes on M9, VDD and VSS
+     - 15 and 15
+     - 29 and 30
+   * - Setup WNS at SS (flow extraction)
+     - 92.7 ps
+     - 71.6 ps
+   * - Hold WNS at FF (flow extraction)
+     - 6.4 ps
+     - 7.7 ps
+   * - Hold WNS at SS (flow extraction)
+     - not reported
+     - -1.5 ps
+   * - Overflowing gcell edges, router violations
+     - 0, 0
+     - 0, 0
+
+The full sign-off of run M (full3) was stopped after 68 minutes and is not
+recorded: a ``make check-final`` at another thread count rebuilt every stage
+under it, since the stage records include the thread count. The rebuilt
+layout gave the same flow figures as run M (setup 71.6 ps, hold 7.7 ps at FF,
+-1.5 ps at SS, 96,909 cells). Before it was stopped, full3 had passed lock,
+size, design, structure, bench, coverage, placement, crossings, equiv, grid,
+lvs, rtl, gatesim, power, drc, electrical, parasitics, corners, macros, clocks
+and sdc, left mutants open, and failed one item of ``slack``: hold at SS,
+-2.4 ps in ``func`` and ``shift``, from
+``gen_frame[0].u_vertex_ram.u_macro/rd_out[40]`` to
+``u_gather.pair_data[40]``, two endpoints. The macros are clocked early (the
+offset is largest at SS, 145.6 to 177.1 ps), so their outputs reach the gather
+registers early, and the flow had reported hold at FF alone. Since those checks
+read files that changed during the run, they are not counted as passes here.
+
+Run N
+-----
+
+Run N adds a scripted ECO stage on the routed database between detailed
+routing and fill (``flow/eco.tcl``): it extracts the routed wires, repairs hold
+at SS and FF with a 4 ps margin, places the new cells, routes the touched nets
+again from scratch, and stops on any router or antenna violation. The final
+summary now reports hold at SS too. Built from commit ce73c87 at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - Setup WNS at SS (flow extraction)
+     - 71.6 ps
+     - 71.6 ps
+   * - Hold WNS at SS
+     - -1.5 ps (8 endpoints under 4 ps)
+     - 16.5 ps
+   * - Hold WNS at FF
+     - 7.7 ps
+     - 9.0 ps
+   * - Cells (taps and fill left out), cell area
+     - 96,909
+     - 97,367, 15,424.1 um2
+   * - Router violations, antenna violations
+     - 0, 0
+     - 0, 0
+
+A 10 ps margin was tried first in a copy and added 3,561 hold cells (6,947
+nets routed again) for 16.5 ps at SS and 13.3 ps at FF; 4 ps added 458 cells
+and 763 nets and is the one kept.
+
+Clock trees (run N, flow figures at the clock tree stage)
+----------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``core_clk`` mean insertion delay
+     - 401.6 ps
+     - 243.2 ps
+   * - Macro clock offset (latest and earliest macro before the register mean)
+     - 145.6 to 177.1 ps
+     - 64.4 to 102.5 ps
+   * - Skew at the port registers (largest distance from the mean)
+     - 8.9 ps
+     - 9.6 ps
+   * - ``hclk`` mean insertion delay
+     - 128.0 ps
+     - not reported
+
+Four delay buffers ahead of the register tree give the macro offset. No macro
+input missed hold before repair (worst 28.6 ps over 3,368 inputs), so the tree
+stage put no hold cell on a macro input; it placed 1,659 hold cells, 458 of
+them on scan inputs. The ECO's 458 cells serve the macro outputs' paths into
+the gather registers.
+
+Routed-design checks (run N)
+----------------------------
+
+* ``make check-final``: every item of the floorplan check passes on the final
+  database (utilization 54.1 %, SLVT share 0.9 %, 909 of 97,367 cells, no
+  signal or supply shape below M5 in the keep-out, 16 chains of 1,662 or 1,663
+  flops and one of 245). ``make check-final-fails`` draws one M2 wire across
+  the keep-out, and the check then fails on ``keep-out-metal``.
+* ``make scan-sim`` on the final netlist: ``SCAN SHIFT PASS: 16 chains``.
+* ``make reset-sim`` (RTL) and ``make reset-sim-netlist`` on the final
+  netlist: ``RESET X PASS``, no unknown control output after reset.
+
+Surviving mutants
+-----------------
+
+The six survivors of the all-modules draw were run again, one at a time, in
+all 12 bench runs, with each ``pb_*`` beat's cycle, address and data written
+out, and compared with the same runs without a mutant. This was an analysis,
+not a check; its bench copy is not kept.
+
+* 8 (``u_arbiter.few_beats``: a beat meets one queued beat and goes to the
+  macros in place of the bypass), 10 (``u_broadcast.tram_ce``: a triangle
+  RAM is enabled for a write to another frame, with its write enable low and
+  its address unchanged, so it makes a read that nothing uses), 14 (bit 0 of the rounding sum in
+  ``index_beats``), 20 (``own_level`` bit 1 in a lane's offer test) and 27
+  (``entry_end[1]`` in a lane's buffer): every run gives the same ``pb_*``
+  trace, cycle for cycle. 14 cannot change the result: with 14 triples a beat,
+  bit 0 of ``triangles + 13`` is 0 only for an odd count, and setting it moves
+  the quotient only when ``triangles + 14`` is a multiple of 14, which an odd
+  count never is. 20 lets an empty lane pass its own data down a column whose
+  level stays ``LEVEL_NONE``, which nothing loads.
+* 24 (``u_prefix_sum.walked``: the keep word read inverted) changes the
+  ``shapes`` run only, where it swaps beats of one block on ``pb_*``. The
+  interface leaves the order of output beats free, and every address is still
+  written once with the right data, so the bench is right to pass it.
+
+No better test was found for any of them, and the row stays open.
