@@ -162,3 +162,58 @@ not a check; its bench copy is not kept.
   written once with the right data, so the bench is right to pass it.
 
 No better test was found for any of them, and the row stays open.
+
+Full sign-off of run N (full4)
+------------------------------
+
+``signoff run signoff/nampa_pbc.toml -j 8 --record --out build/signoff/full4``
+on run N's layout, commit a01fe93 (layout files from ce73c87; a01fe93 changes
+only the text of the open mutants row). It took 77 minutes. Excerpt::
+
+    PASS  ir           2 of 2 items passed, 2578 s
+            note: static, with ideal supplies: VDD over its 29 pin shapes on M9; VSS over its 30 pin shapes on M9
+    PASS  slack        36 of 36 items passed, 2708 s
+    PASS  drc          3 of 3 items passed, 2509 s
+    PASS  lvs          7 of 7 items passed, 861 s
+    PASS  routing      6 of 6 items passed, 4566 s
+    OPEN  mutants      1 of 2 items passed, 2361 s
+    SIGNOFF OPEN nampa_pbc (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, ``func``
+     - 75.6 ps
+     - 200.8 ps
+     - 239.2 ps
+   * - Hold slack, ``func``
+     - 16.1 ps
+     - 14.5 ps
+     - 8.5 ps
+   * - Setup slack, ``shift``
+     - 794.4 ps
+     - 839.0 ps
+     - 864.2 ps
+   * - Hold slack, ``shift``
+     - 16.1 ps
+     - 14.5 ps
+     - 8.5 ps
+   * - ``core_clk`` latency (sign-off)
+     - 383.1 ps
+     - 284.8 ps
+     - 228.5 ps
+
+Other figures: static drop 1.70 % on VDD (11.9 mV at the keep RAM) and
+1.69 % on VSS (11.8 mV at triangle frame 3); power 225.6 mW at the workload,
+195.1 mW of it in the macros; 0 DRC violations (the deck ran on 141 of the
+die's 704 windows, as the command draws them); LVS clean; 0 router
+violations, 0 opens, 0 shorts; 97,367 placed cells, cell area 15,424 um2,
+die 67,232.5 um2; clock skew 25.1 ps, port skew 14.7 ps; coverage 99.8 % of
+lines and branches; block interval 256 cycles, output idle 0 cycles; mutants
+80 % (24 of 30) in the all-modules draw and 100 % in the control draw. The
+worst setup path is inside the prefix-sum unit, the worst hold path from a
+vertex RAM to the gather registers. The figures are in ``runs/signoff.csv``.

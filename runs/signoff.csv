@@ -1,16 +1,16 @@
 name,figure,value
 nampa_pbc,bench_block_interval_cycles,256
 nampa_pbc,bench_out_idle_cycles,0
-nampa_pbc,cell_area_um2,15464
+nampa_pbc,cell_area_um2,15424.1
 nampa_pbc,core_area_um2,67052.6
 nampa_pbc,die_area_um2,67232.5
 nampa_pbc,excepted_endpoints,680
 nampa_pbc,exceptions,14
-nampa_pbc,hold_slack_ns,0.005399
+nampa_pbc,hold_slack_ns,0.00851
 nampa_pbc,max_delays_ns,0.937
 nampa_pbc,period_ns,0.937
-nampa_pbc,power_mw,225.588
-nampa_pbc,setup_slack_ns,0.102097
+nampa_pbc,power_mw,225.627
+nampa_pbc,setup_slack_ns,0.075581
 nampa_pbc,synth_cells,83760
 nampa_pbc,timed_endpoints,108090
-nampa_pbc,wire_length_um,1.04112e+06
+nampa_pbc,wire_length_um,1.04208e+06
