@@ -207,7 +207,8 @@ only the text of the open mutants row). It took 77 minutes. Excerpt::
      - 284.8 ps
      - 228.5 ps
 
-Other figures: static drop 1.70 % on VDD (11.9 mV at the keep RAM) and
+No endpoint misses in any mode or corner, so TNS is 0 throughout. Global
+routing left no overflowing gcell edge. Other figures: static drop 1.70 % on VDD (11.9 mV at the keep RAM) and
 1.69 % on VSS (11.8 mV at triangle frame 3); power 225.6 mW at the workload,
 195.1 mW of it in the macros; 0 DRC violations (the deck ran on 141 of the
 die's 704 windows, as the command draws them); LVS clean; 0 router
