@@ -218,3 +218,18 @@ lines and branches; block interval 256 cycles, output idle 0 cycles; mutants
 80 % (24 of 30) in the all-modules draw and 100 % in the control draw. The
 worst setup path is inside the prefix-sum unit, the worst hold path from a
 vertex RAM to the gather registers. The figures are in ``runs/signoff.csv``.
+
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh clone of commit 2eba20d, with an empty ``build/``
+and an empty ``HOME``, rebuilt everything at four threads and gave the same
+flow figures as run N (setup 71.6 ps at SS, hold 9.0 ps at FF and 16.5 ps at
+SS, 458 ECO cells, 97,367 cells), passed ``check-final`` and its failing case,
+the scan shift and both reset simulations, and ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN nampa_pbc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable there because the clone sits outside the folder
+that holds the locked limits. The whole target took 83 minutes.
