@@ -161,6 +161,13 @@ not a check; its bench copy is not kept.
   interface leaves the order of output beats free, and every address is still
   written once with the right data, so the bench is right to pass it.
 
+A further probe on the RTL bench counted the cycles in which lane 0's second
+buffer entry holds the entry that closes a pass: 563 in the ``frames`` run and
+1,110 in ``backpressure``. So the case that survivor 27 touches is reached,
+and why the mutant still leaves the output unchanged is not understood; it is
+listed here as an open question about the mutant, not as an argument that it
+is harmless.
+
 No better test was found for any of them, and the row stays open.
 
 Full sign-off of run N (full4)
