@@ -36,7 +36,7 @@ scan-sim: $(CHECK_DIR)/cells.v
 	$(call strip_pinless,$(SCAN_SIM_DIR)/stitched.v,$(SCAN_SIM_DIR)/netlist.v)
 	@printf '%s\n' -nospecify $(CHECK_DIR)/cells.v $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) $(SCAN_SIM_DIR)/netlist.v $(SCAN_TB) > $(SCAN_SIM_DIR)/shift.f
 	set -o pipefail; $(SCAN_SIM) -f $(SCAN_SIM_DIR)/shift.f +chains=$(SCAN_SIM_DIR)/chains.txt 2>&1 | tee $(SCAN_SIM_DIR)/shift.log
-	@grep -q '^SCAN SHIFT PASS' $(SCAN_SIM_DIR)/shift.log
+	@grep -q '^SCAN SHIFT PASS' $(SCAN_SIM_DIR)/shift.log && ! grep '^ERROR' $(SCAN_SIM_DIR)/shift.log
 
 # The trace and the shift must both fail on a chain with one flop skipped
 SCAN_CASE_DIR := $(SCAN_SIM_DIR)/skipped
@@ -65,7 +65,7 @@ reset-sim:
 	@mkdir -p $(RESET_SIM_DIR)
 	@printf '%s\n' $(addprefix -I ,$(RTL_INCLUDES)) $(RTL_FILES) $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) $(RESET_TB) > $(RESET_SIM_DIR)/rtl.f
 	set -o pipefail; $(RESET_SIM) -f $(RESET_SIM_DIR)/rtl.f 2>&1 | tee $(RESET_SIM_DIR)/rtl.log
-	@grep -q '^RESET X PASS' $(RESET_SIM_DIR)/rtl.log
+	@grep -q '^RESET X PASS' $(RESET_SIM_DIR)/rtl.log && ! grep '^ERROR' $(RESET_SIM_DIR)/rtl.log
 
 # Four-state reset on a netlist
 # Give a netlist with stitched chains RESET_PLUSARGS=+scan_out_free.
@@ -77,7 +77,7 @@ reset-sim-netlist: $(CHECK_DIR)/cells.v
 	$(call strip_pinless,$(RESET_NETLIST),$(RESET_SIM_DIR)/netlist.v)
 	@printf '%s\n' -nospecify $(CHECK_DIR)/cells.v $(CELL_MODEL_FILES) $(MACRO_MODEL_FILES) $(RESET_SIM_DIR)/netlist.v $(RESET_TB) > $(RESET_SIM_DIR)/netlist.f
 	set -o pipefail; $(RESET_SIM) -f $(RESET_SIM_DIR)/netlist.f 2>&1 | tee $(RESET_SIM_DIR)/netlist.log
-	@grep -q '^RESET X PASS' $(RESET_SIM_DIR)/netlist.log
+	@grep -q '^RESET X PASS' $(RESET_SIM_DIR)/netlist.log && ! grep '^ERROR' $(RESET_SIM_DIR)/netlist.log
 
 # The check must fail where a control register loses its reset
 RESET_CASE_FILE ?= rtl/pbc_ingress.sv

@@ -89,6 +89,7 @@ equiv: $(EQUIV_NETLIST)
 	  grep -E 'Verdict|difference' run.log || tail -n 5 run.log; exit $$status
 
 # simulation of the bench, one run for each entry of its plusargs
+# The simulator reports a failed assertion or $error on an ERROR line and still exits with 0.
 SIM_DIR ?= $(BUILD_DIR)/sim
 SIM_SEED ?= 1
 BENCH_TOP := $(call design_words,bench top)
@@ -112,8 +113,8 @@ sim: $(SIM_DIR)/rtl.f $(SIM_DIR)/runs.txt
 	@failed=0; while read -r run; do \
 	  echo "simulation: $$run"; \
 	  $(SIM) sim -f $(SIM_DIR)/rtl.f $(SIM_OPTIONS) $$run +period_ns=$(CLOCK_PERIOD_NS) > $(SIM_DIR)/run.log 2>&1 || failed=1; \
-	  tail -n 3 $(SIM_DIR)/run.log; \
-	  grep -q 'BENCH PASS' $(SIM_DIR)/run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/run.log || failed=1; \
+	  tail -n 3 $(SIM_DIR)/run.log; grep -m 3 -A 1 "^ERROR" $(SIM_DIR)/run.log || true; \
+	  grep -q 'BENCH PASS' $(SIM_DIR)/run.log && ! grep -q -E 'BENCH FAIL|^ERROR' $(SIM_DIR)/run.log || failed=1; \
 	done < $(SIM_DIR)/runs.txt; exit $$failed
 
 # simulation of the bench on the synthesized netlist, with cell models from Liberty
@@ -130,6 +131,6 @@ sim-netlist: $(SIM_DIR)/netlist.f $(SIM_DIR)/runs.txt
 	@failed=0; while read -r run; do \
 	  echo "netlist simulation: $$run"; \
 	  $(SIM) sim -f $(SIM_DIR)/netlist.f $(SIM_OPTIONS) $$run +period_ns=$(CLOCK_PERIOD_NS) > $(SIM_DIR)/netlist_run.log 2>&1 || failed=1; \
-	  tail -n 3 $(SIM_DIR)/netlist_run.log; \
-	  grep -q 'BENCH PASS' $(SIM_DIR)/netlist_run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/netlist_run.log || failed=1; \
+	  tail -n 3 $(SIM_DIR)/netlist_run.log; grep -m 3 -A 1 "^ERROR" $(SIM_DIR)/netlist_run.log || true; \
+	  grep -q 'BENCH PASS' $(SIM_DIR)/netlist_run.log && ! grep -q -E 'BENCH FAIL|^ERROR' $(SIM_DIR)/netlist_run.log || failed=1; \
 	done < $(SIM_DIR)/runs.txt; exit $$failed
