@@ -356,8 +356,10 @@ RTL freeze
 ----------
 
 RTL freeze is declared at the netlist synthesized from the RTL of commit
-90137ac and later. Commit 90137ac is the last one that changed ``rtl/``. The
-outline is fixed at freeze.
+90137ac and later. Commit 90137ac is the last one that changed the logic in
+``rtl/``. Two assertions on the configuration and status crossings were added
+after freeze, and synthesis ignores them, so the netlist is the same file as
+before. The outline is fixed at freeze.
 
 .. list-table::
    :header-rows: 1

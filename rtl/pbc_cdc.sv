@@ -329,4 +329,16 @@ module pbc_cdc (
   assign need_config = status_fresh & st_need;
   assign st_status = {24'd0, st_frames, 2'd0, st_enabled, st_idle};
 
+  // Held data changes only at a sender edge at which the request and the
+  // receiver's request synchronizer are all low, so that no capture can meet a
+  // change. Neither reset disables these checks: a reset that meets a capture is
+  // the case they guard. A receiver disarmed by its own reset is excepted,
+  // because it captures nothing until it has seen the request low and a new one
+  // rise with its data.
+  assert property (@(posedge hclk) config_armed && (config_req | u_config_req_sync.first_stage | config_req_sync) != 1'b0
+                   |=> $stable({config_enable_held, config_base_held, config_restart_held}));
+  assert property (@(posedge clk) status_armed && (status_req | u_status_req_sync.first_stage | status_req_sync) != 1'b0
+                   |=> $stable({snapshot_idle, snapshot_enabled, snapshot_frames, snapshot_need, snapshot_blocks,
+                                snapshot_tiles, snapshot_beats, snapshot_errors}));
+
 endmodule
