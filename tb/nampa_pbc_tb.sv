@@ -950,16 +950,52 @@ module nampa_pbc_tb;
     hold_blocks(1'b0);
   endtask
 
-  // hresetn after two writes, after three, and one cycle after a write
+  // Copy $realtime to a variable before scaling it. Verilator truncates it to
+  // whole ns when it is used directly in an expression.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Stop at a falling hclk edge from which a one-write run sends the
+  // configuration late enough in a core_clk period that the core captures it
+  // only after the next hclk edge. The send edge is the third rising edge of
+  // the run, one after its data phase ends. Both edges are kept 50 ps clear
+  // so that no two clocks meet in one time step.
+  task automatic align_send_late();
+    longint rise_ps;
+    longint send_ps;
+    int period_ps;
+    int first_edge_ps;
+    period_ps = core_low_ps + core_high_ps;
+    @(posedge core_clk);
+    rise_ps = now_ps();
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(negedge hclk);
+      send_ps = now_ps() + 5 * HCLK_HALF_PS;
+      first_edge_ps = period_ps - int'((send_ps - rise_ps) % period_ps);
+      if (first_edge_ps + 2 * period_ps > 2 * HCLK_HALF_PS + 50 && first_edge_ps < period_ps - 50) begin
+        note($sformatf("send edge %0d ps before a core edge, capture %0d ps after the next hclk edge",
+                       first_edge_ps, first_edge_ps + 2 * period_ps - 2 * HCLK_HALF_PS));
+        return;
+      end
+    end
+    fail("no hclk edge within 400 cycles puts the core's capture after the reset edge");
+  endtask
+
+  // hresetn after two writes, after three, at a write's send edge, and one
+  // cycle after the send edge while the core captures
   task automatic test_hresetn();
-    logic [31:0] bases[3];
+    logic [31:0] bases[4];
     bases[0] = 32'h0555_5540;
     bases[1] = 32'h02AA_AAA0;
     bases[2] = 32'h0777_0000;
+    bases[3] = 32'h0444_4460;
     configure(32'h0300_0000, 1'b1);
     start_writer(90);
     set_stalls(5);
-    for (int variant = 0; variant < 3; variant++) begin
+    for (int variant = 0; variant < 4; variant++) begin
       ahb_op_t ops[$];
       int started;
       note($sformatf("hresetn variant %0d", variant));
@@ -980,10 +1016,19 @@ module nampa_pbc_tb;
       if (variant < 2) begin
         ops.push_back(master.write_op(REG_CTRL, 32'h1));
       end
-      master.run(ops);
+      if (variant == 3) begin
+        align_send_late();
+      end
+      master.run(ops, variant == 3);
       model.restart(master.mirror_base);
       if (variant < 2) begin
         settle();
+      end
+
+      // Let the send edge pass, so that the reset edge meets the request in
+      // the core's synchronizer. The core can hold either configuration.
+      if (variant == 3) begin
+        wait_hclk(1);
       end
 
       // transfers while hresetn is low are not taken
