@@ -38,7 +38,7 @@ define run_stage
 	  echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/$(1)/$(1).log
 endef
 
-.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails place-fails early ci flow-clean FORCE
+.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails place-fails review-fails early ci flow-clean FORCE
 
 # Floorplan
 $(BUILD_DIR)/floorplan/inputs.md5: flow/setup.tcl flow/floorplan.tcl $(NETLIST) $(FLOW_SDC) FORCE
@@ -130,6 +130,36 @@ place-fails: $(BUILD_DIR)/place/nampa_pbc.odb
 	  grep -E "^FAIL|name objects that the design lacks" $(BUILD_DIR)/check/$$fault/check.log; \
 	done
 
+# The bench must fail on each design review case with its fix taken out
+# Each entry is case:script:test. The test name goes before --rtl, which takes every
+# word after it. A case whose bench does not build counts as not shown.
+REVIEW_DIR := $(BUILD_DIR)/review
+REVIEW_CASES := 12:early_frame_release:frames 13:short_remap_fill:shapes 14:cleared_held_config:hresetn \
+  14s:cleared_snapshot:core_reset 15:reload_every_capture:restart 16:stored_read_value:ahb \
+  17:kept_vertex_done:core_reset
+
+review-fails:
+	@start=$$(date +%s); missed=""; \
+	for entry in $(REVIEW_CASES); do \
+	  IFS=: read -r number script run <<< "$$entry"; \
+	  dir=$(REVIEW_DIR)/$$number; \
+	  echo "review case $$number: $$script, test=$$run in $$dir"; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  python3 tests/cases/$$script.py --design $(DESIGN_JSON) --out $$dir/rtl --list $$dir/files.txt; \
+	  python3 tb/run_bench.py $$run --design $(DESIGN_JSON) --build $$dir --rtl $$(cat $$dir/files.txt) \
+	    > $$dir/bench.log 2>&1 || true; \
+	  if grep -q "^FAIL test=$$run " $$dir/bench.log; then \
+	    grep -E "^(FAIL |    )" $$dir/bench.log; \
+	  elif grep -q "^pass test=$$run " $$dir/bench.log; then \
+	    echo "review case $$number: test=$$run passed with the fix taken out"; missed="$$missed $$number"; \
+	  else \
+	    tail -n 20 $$dir/bench.log; echo "review case $$number: test=$$run did not run"; missed="$$missed $$number"; \
+	  fi; \
+	done; \
+	echo "review cases took $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$missed" ]; then echo "review cases not shown failing:$$missed"; exit 1; fi; \
+	echo "review cases: every named test failed on its fault"
+
 # Early sign-off on the placed design
 early: $(BUILD_DIR)/place/nampa_pbc.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD_DIR)/place/nampa_pbc.def
@@ -159,4 +189,5 @@ signoff:
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-netlist RESET_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v RESET_PLUSARGS=+scan_out_free RESET_SIM_DIR=$(BUILD_DIR)/checks/reset_final
+	$(MAKE) review-fails
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD_DIR)/signoff/full

@@ -174,8 +174,9 @@ A second reading of the plan found six more cases.
      - The held data is not cleared by the sender's reset and changes only
        while the channel is idle. The sender loads new data only after it has
        seen the acknowledge low.
-     - an assertion in every run that held data is stable while its channel
-       is busy, and ``test=hresetn`` with the reset one cycle after a write
+     - two assertions in every run that held data does not change while the
+       receiver's request synchronizer is high, and ``test=hresetn`` with the
+       reset one cycle after a write and one cycle after its send
    * - 15
      - Every send carries both ``CTRL`` and ``OUT_BASE``. If every send
        reloaded the write address, clearing and setting ENABLE after five
@@ -212,3 +213,12 @@ A second reading of the plan found six more cases.
        senders, and both streams restart with the first beat of one block.
        The core cannot realign the streams itself.
      - ``test=core_reset``, whose senders restart at a block boundary
+
+Each covering test of the second reading was also run on a copy of the RTL
+with the fix taken out, and it failed there (``make review-fails``, described
+in Project checks, section Failing inputs). One part of case 14 is not shown
+that way. The sender waits seven ``hclk`` cycles after ``hresetn`` before it
+loads new data, and a copy without that wait passed. At 400 MHz the core's
+request synchronizer empties within one ``hclk`` cycle of a dropped request,
+so the wait is margin at the specified clocks rather than a fix that a test
+can show.
