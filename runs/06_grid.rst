@@ -163,10 +163,36 @@ not a check; its bench copy is not kept.
 
 A further probe on the RTL bench counted the cycles in which lane 0's second
 buffer entry holds the entry that closes a pass: 563 in the ``frames`` run and
-1,110 in ``backpressure``. So the case that survivor 27 touches is reached,
-and why the mutant still leaves the output unchanged is not understood; it is
-listed here as an open question about the mutant, not as an argument that it
-is harmless.
+1,110 in ``backpressure``. So the case is reached, yet the mutant leaves the
+output unchanged. The reason lies in the buffer's clock. In a lane that does
+not end a column (lane 0 is one), the buffer registers are clocked only when an
+entry is pushed or popped. Mutant 27 changes ``entry_end[1]`` only at a buffer
+clock edge at which entry 1 is valid and not popped, so only in a cycle that
+pushes a new entry into a full buffer. The broadcast's credits forbid that
+cycle, and the lane's assertion that no record makes an entry against a full
+buffer held in every bench run. In the column-end lanes 3 and 7 the output
+register also clocks the buffer, and there the same mutant could act. This
+rests on the assertion holding in the runs, not on a proof of it.
+
+A second analysis built four copies of the design side by side, the good one
+driving the bench and a second good copy as a control, and compared every
+output of the others at every ``core_clk`` and ``hclk`` edge, in the 12 runs
+and in about 1,070 random runs of varied block shapes, stalls and writer
+readiness. Its bench copy is not kept either. The control never differed.
+
+* Mutant 10 changed no output. The extra read only changes the held output of
+  a triangle RAM that is neither written nor read. The broadcast uses a RAM's
+  output only two cycles after its own read, its read pipeline never stalls in
+  between, and that read's enable and address are the same in both designs.
+* Mutant 8 changed ``pb_valid`` only. Its condition (a beat arriving while
+  the macros hold exactly one beat and the bypass is empty) is never met in
+  the 12 runs. In 14 of the random runs it was met in a block's first beats,
+  and the beat then left one cycle later, with the same address and data. The
+  interface specifies no latency, and the rule of one beat per cycle while
+  beats are waiting cannot be judged at the ports, because a bench cannot see
+  that a beat is waiting. So no check drawn from the specification catches
+  it, and fixing the output timing in the specification to catch it was not
+  done.
 
 No better test was found for any of them, and the row stays open.
 
