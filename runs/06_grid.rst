@@ -266,3 +266,23 @@ the scan shift and both reset simulations, and ended::
 
 ``lock`` is not applicable there because the clone sits outside the folder
 that holds the locked limits. The whole target took 83 minutes.
+
+Sign-off after the crossing assertions (full5)
+----------------------------------------------
+
+Commit 1928ccf adds two assertions to the configuration and status crossings,
+a fourth ``hresetn`` variant to the bench and the review fault cases.
+Synthesis gives the same netlist file as before (checksum df894d2b), so the
+layout stages were not run again and run N's layout stands.
+``signoff run signoff/nampa_pbc.toml -j 8 --record --out build/signoff/full5``
+took 76 minutes and ended::
+
+    PASS  bench        16 of 16 items passed, 118 s
+    PASS  gatesim      24 of 24 items passed, 1196 s
+    OPEN  mutants      1 of 2 items passed, 2518 s
+    PASS  routing      6 of 6 items passed, 4564 s
+    SIGNOFF OPEN nampa_pbc (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every recorded figure is the same as in ``full4``, and ``runs/signoff.csv``
+was written again unchanged. The mutant draw is the same, with the same six
+survivors, so the new variant catches no further mutant.

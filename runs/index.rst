@@ -209,4 +209,6 @@ recorded in ``05_signoff.rst``. Run M halves the pitch of the upper straps for
 IR drop, and run N adds the hold ECO on the routed design
 (``06_grid.rst``); for run M the area and utilization are at placement, for
 run N on the final database. Run K rebuilt run J from its scripts, with only comments changed, and
-wrote the same DEF.
+wrote the same DEF. Run N's layout was signed off twice, as ``full4`` and, after
+assertions were added to the RTL that leave the netlist unchanged, as
+``full5`` (``06_grid.rst``).
