@@ -286,3 +286,16 @@ took 76 minutes and ended::
 Every recorded figure is the same as in ``full4``, and ``runs/signoff.csv``
 was written again unchanged. The mutant draw is the same, with the same six
 survivors, so the new variant catches no further mutant.
+
+``make signoff`` in a fresh clone of commit 92d0e16, with an empty ``build/``
+and an empty ``HOME``, again gave the same flow figures (setup 71.6 ps at SS,
+hold 9.0 ps at FF and 16.5 ps at SS, 458 ECO cells, 97,367 cells). It passed
+``check-final`` and its failing case, the scan shift and both reset
+simulations, and ``review-fails`` (every named test failed on its fault, 650
+s), and ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN nampa_pbc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The whole target took 97 minutes, of which the layout stages took under six.
+
