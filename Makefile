@@ -38,10 +38,10 @@ define run_stage
 	  echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/$(1)/$(1).log
 endef
 
-.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails place-fails review-fails early ci flow-clean FORCE
+.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails check-outline-fails place-fails review-fails early ci flow-clean FORCE
 
 # Floorplan
-$(BUILD_DIR)/floorplan/inputs.md5: flow/setup.tcl flow/floorplan.tcl $(NETLIST) $(FLOW_SDC) FORCE
+$(BUILD_DIR)/floorplan/inputs.md5: flow/setup.tcl flow/outline.tcl flow/floorplan.tcl $(NETLIST) $(FLOW_SDC) FORCE
 	$(record_inputs)
 
 $(BUILD_DIR)/floorplan/nampa_pbc.odb: $(BUILD_DIR)/floorplan/inputs.md5
@@ -107,6 +107,15 @@ check-final: $(BUILD_DIR)/final/nampa_pbc.odb
 	@mkdir -p $(BUILD_DIR)/check
 	CHECK_DB=$(FLOW_BUILD)/final/nampa_pbc.odb $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check/final.log
 	! grep -q "^FAIL" $(BUILD_DIR)/check/final.log
+
+# The check must fail on a routed design whose outline is not the frozen one
+check-outline-fails: $(BUILD_DIR)/final/nampa_pbc.odb
+	@mkdir -p $(BUILD_DIR)/check
+	CHECK_SOURCE=$(FLOW_BUILD)/final/nampa_pbc.odb CHECK_DB=$(FLOW_BUILD)/check/wrong_outline.odb $(PNR_RUN) tests/cases/wrong_outline.tcl
+	if CHECK_DB=$(FLOW_BUILD)/check/wrong_outline.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/check/wrong_outline.log 2>&1; then \
+	  echo "check passed a wrong outline"; exit 1; fi
+	grep -q "^FAIL  outline" $(BUILD_DIR)/check/wrong_outline.log
+	grep "^FAIL" $(BUILD_DIR)/check/wrong_outline.log
 
 # The check must fail on a routed design with a signal wire in the keep-out
 check-final-fails: $(BUILD_DIR)/final/nampa_pbc.odb
@@ -185,7 +194,7 @@ include flow/backend.mk
 .PHONY: signoff
 signoff:
 	$(MAKE) place check finish gds views
-	$(MAKE) check-final check-final-fails
+	$(MAKE) check-final check-final-fails check-outline-fails
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-netlist RESET_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v RESET_PLUSARGS=+scan_out_free RESET_SIM_DIR=$(BUILD_DIR)/checks/reset_final

@@ -273,13 +273,17 @@ cells at about 0.19 um2, gave a 293.3 x 195.5 um outline. The first synthesis
 counted 88,289 cells at 8 lanes, so the outline is sized from the synthesized
 netlist instead.
 
-The floorplan script measures the netlist and counts each flop at the area of
-the scan flop that replaces it. It sizes a 3:2 outline so that this scan
-netlist and the macros fill 52 % of the area outside a keep-out of 6 %. It then
-rounds the height to whole steps of 2.16 um, which keeps the north row on the
-row and M4 track grids, and sets the width so that the FIFO macro, flush with
-the east edge, has its pins on track. The netlist figures below are those that
-the floorplan stage reported for run L.
+The outline was sized from the scan netlist of run L, with each flop counted at
+the area of the scan flop that replaces it. A 3:2 outline was chosen so that
+this scan netlist and the macros fill 52 % of the area outside a keep-out of
+6 %. The height was rounded to whole steps of 2.16 um, which keeps the north
+row on the row and M4 track grids, and the width was set so that the FIFO
+macro, flush with the east edge, has its pins on track. The derivation is
+given below. Since RTL freeze the outline is a limit of the specification
+(``die_area_um2`` from 67,232 to 67,233 um2), so the floorplan stage takes the
+die and core as fixed figures from ``flow/outline.tcl`` and no longer sizes
+them. The floorplan check fails on any outline that differs from those figures
+(``make check-outline-fails`` widens the die by one site to show it).
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +378,7 @@ before. The outline is fixed at freeze.
    * - Core
      - 317.574 x 211.140 um, 67,052.6 um2
    * - Utilization
-     - 54.3 %, routed run L
+     - 54.1 %, routed run N
 
 After freeze you change the RTL only for a reason from a report, a review or a
 failing test.

@@ -30,13 +30,22 @@ proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
-# Check the outline
+# Check the outline against the frozen figures
+source $::env(FLOW_DIR)/outline.tcl
 set core [$block getCoreArea]
-set row_step [expr {round(0.27 * $dbu)}]
-set site_step [expr {round(0.054 * $dbu)}]
-set same [expr {[$core xMin] == [$die xMin] && [$core yMin] == [$die yMin] + $row_step && [$die xMax] - [$core xMax] < $site_step && [$core yMax] == [$die yMax] - $row_step}]
-set ratio [expr {$width / $height}]
-result outline [expr {$same && abs($ratio - 1.5) <= 0.015}] [format "%.3f x %.3f um, ratio %.3f, core is the die less one row north and south: %s" $width $height $ratio [expr {$same ? "yes" : "no"}]]
+set built {}
+foreach box [list $die $core] {
+  lappend built [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set frozen_die [lmap value $die_area {expr {round($value * $dbu)}}]
+set frozen_core [lmap value $core_area {expr {round($value * $dbu)}}]
+set same [expr {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] eq $frozen_die}]
+
+# The rows end on a whole site, so the core may stop up to one site short of the frozen east edge.
+set east_gap [expr {[lindex $frozen_core 2] - [$core xMax]}]
+set core_same [expr {[list [$core xMin] [$core yMin] [$core yMax]] eq [lmap index {0 1 3} {lindex $frozen_core $index}]}]
+set core_same [expr {$core_same && $east_gap >= 0 && $east_gap < round(0.054 * $dbu)}]
+result outline [expr {$same && $core_same}] [format "die %s, core %s um, frozen die %s, core %s" {*}[lmap box $built {join [lmap value $box {format %.3f $value}] " "}] $die_area $core_area]
 
 # Find the keep-out
 set keepout ""

@@ -11,27 +11,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Measure the scan netlist
-# Every DFFHQN flop becomes its SDFH twin in the scan stage, so the outline counts the twin's area.
-set cell_area 0.0
-set macro_area 0.0
-set scan_growth 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[regsub {^DFFHQNx(\d)_} [$master getName] {SDFHx\1_} twin_name]} {
-    set twin [$db findMaster $twin_name]
-    set twin_area [expr {double([$twin getWidth]) * [$twin getHeight] / ($dbu * $dbu)}]
-    set scan_growth [expr {$scan_growth + $twin_area - $area}]
-  }
-}
-puts [format "netlist: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
-
 # Find the macros
 # The netlist keeps hierarchy in escaped names, so matching drops the escapes first.
 proc find_macro {pattern} {
@@ -77,20 +56,12 @@ proc on_track {inst x orientation} {
   return [expr {double($origin) / $dbu}]
 }
 
-# Size the outline
-# Utilization counts cells and macros over the core less the keep-out, at a 3:2 outline.
-# The width is set so that the FIFO macro, flush with the east edge, has its pins on track like the others.
-# The height is a whole number of 2.16 um steps, which keeps the north row on both the row and the M4 track grid.
-set utilization 0.52
+# Take the frozen outline
+source $::env(FLOW_DIR)/outline.tcl
+set width [lindex $die_area 2]
+set height [lindex $die_area 3]
 set keepout_share 0.06
-set height_step 2.16
-set outline_area [expr {($cell_area + $scan_growth + $macro_area) / ($utilization * (1.0 - $keepout_share))}]
 set vertex_width 33.25
-set nominal_width [expr {sqrt($outline_area * 1.5)}]
-set width [expr {[on_track [find_macro {gen_fifo_bank\[0\]\.u_fifo_ram\.u_macro}] [expr {$nominal_width - $vertex_width}] R0] + $vertex_width}]
-set height [expr {round($nominal_width / 1.5 / $height_step) * $height_step}]
-set width [format %.3f $width]
-set height [format %.3f $height]
 puts "outline: $width x $height um"
 
 # Make the die and rows
@@ -98,8 +69,7 @@ puts "outline: $width x $height um"
 # A rail on the die edge would put half of its width and its vias outside the die.
 set row_height 0.27
 set site_width 0.054
-initialize_floorplan -die_area [list 0 0 $width $height] \
-  -core_area [list 0 $row_height $width [expr {$height - $row_height}]] -site asap7sc7p5t
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # Size the keep-out

@@ -95,3 +95,10 @@ max = 256
 [[goal]]
 figure = "bench_out_idle_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 317.614 x 211.680 um, the 3:2 rectangle that
+# gives 52 % utilization to the frozen scan netlist and macros
+[[goal]]
+figure = "die_area_um2"
+min = 67232
+max = 67233
