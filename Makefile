@@ -38,7 +38,7 @@ define run_stage
 	  echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/$(1)/$(1).log
 endef
 
-.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails check-outline-fails place-fails review-fails early ci flow-clean FORCE
+.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails check-outline-fails gating gating-fails place-fails review-fails early ci flow-clean FORCE
 
 # Floorplan
 $(BUILD_DIR)/floorplan/inputs.md5: flow/setup.tcl flow/outline.tcl flow/floorplan.tcl $(NETLIST) $(FLOW_SDC) FORCE
@@ -126,6 +126,23 @@ check-final-fails: $(BUILD_DIR)/final/nampa_pbc.odb
 	grep -q "^FAIL  keep-out-metal" $(BUILD_DIR)/check/keepout_wire.log
 	grep "^FAIL" $(BUILD_DIR)/check/keepout_wire.log
 
+# Share of flops behind a clock gate, on the routed netlist
+GATING_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*) \
+  $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_64x256.lib fakeram7_128x64.lib fakeregfile_128x64.lib)
+GATING_NETLIST ?= $(BUILD_DIR)/final/nampa_pbc.v
+
+gating: $(GATING_NETLIST)
+	@mkdir -p $(BUILD_DIR)/check
+	python3 flow/gating_share.py $(GATING_NETLIST) $(GATING_LIBS) | tee $(BUILD_DIR)/check/gating.txt
+
+# The count must stop on a flop whose clock has no driver
+gating-fails: $(GATING_NETLIST)
+	@mkdir -p $(BUILD_DIR)/check
+	sed '0,/\.CLK([^)]*)/s//.CLK(clk_undriven)/' $(GATING_NETLIST) > $(BUILD_DIR)/check/undriven_clock.v
+	if python3 flow/gating_share.py $(BUILD_DIR)/check/undriven_clock.v $(GATING_LIBS) > $(BUILD_DIR)/check/undriven_clock.log 2>&1; then \
+	  echo "the count passed an undriven clock"; exit 1; fi
+	grep "no driver" $(BUILD_DIR)/check/undriven_clock.log
+
 # The placement checks must fail on each kind of fault
 PLACE_FAULTS := sdc endpoint macro supply
 
@@ -194,7 +211,7 @@ include flow/backend.mk
 .PHONY: signoff
 signoff:
 	$(MAKE) place check finish gds views
-	$(MAKE) check-final check-final-fails check-outline-fails
+	$(MAKE) check-final check-final-fails check-outline-fails gating gating-fails
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-netlist RESET_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v RESET_PLUSARGS=+scan_out_free RESET_SIM_DIR=$(BUILD_DIR)/checks/reset_final

@@ -343,18 +343,18 @@ tree and hold repair, so you measure utilization on the built layout.
    * - Utilization at placement, run 0
      - (15,131 + 18,731) / (67,232.5 - 4,050)
      - 53.6 %
-   * - Cell area routed, run L
+   * - Cell area routed, run N
      -
-     - 15,464 um2
-   * - Utilization routed, run L
-     - (15,464 + 18,731) / 63,003
-     - 54.3 %
+     - 15,424 um2
+   * - Utilization routed, run N
+     - (15,424 + 18,731) / (67,232.5 - 4,050)
+     - 54.1 %
 
 Run 0 counted the whole die as core, because its rows still reached the north
 and south edges. The floorplan check allows 51.5 to 54.5 %. Rounding to sites
 and rows moves the 52 % by under 0.5 points, and repair may add up to 10 % to
 the cell area, about 2.5 points. Sign-off counts utilization its own way and
-gave 51.3 % on run J.
+gave 51.3 % on run N (full5).
 
 RTL freeze
 ----------
@@ -491,13 +491,28 @@ ahead of the register tree, so that they are clocked early.
 
 The offset is sized at FF, where the clock buffers are fastest. At 50 ps the
 hold need drops to 63 - 50 = 13 ps, which a flop's own clock-to-Q covers with
-about 14 ps left for skew. At SS the same branch gives about 90 ps. A macro
-input path then has 909 - 90 (offset) - 55 (macro setup) - 55 (clock-to-Q) =
-709 ps before on-chip variation and about 670 ps after it. A read gains the
-same 90 ps. The offset must therefore be at least 50 ps at FF, and it is about
-90 ps at SS (estimate). Hold on macro inputs that the offset does not cover is
+about 14 ps left for skew. The same branch gives a larger offset at SS, because
+its delay buffers slow down more than the register tree does. Run N measured
+the offset of the earliest and latest macro against the registers' mean
+arrival at the clock tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Macro clock offset (run N)
+   * - SS
+     - 145.6 to 177.1 ps
+   * - FF
+     - 64.4 to 102.5 ps
+
+A macro input path loses the offset that a read path gains. At SS the worst
+macro input has 909 - 177 (offset) - 55 (macro setup) - 55 (clock-to-Q) =
+622 ps before on-chip variation, and about 580 ps after it, for its logic and
+wires. The earliest macro leaves 653 ps and about 610 ps. A read path gains
+146 to 177 ps at SS. Hold on macro inputs that the offset does not cover is
 repaired with delay cells in the channels, and those cells are counted in the
-run records.
+run records. Run N needed none.
 
 IR budget
 ---------
@@ -639,8 +654,8 @@ The register tree comes first, with the macro clock pins taken off the clock.
 It drives the flops and the clock gates. Every gate is a ``pbc_clock_gate``
 wrapper around an ``ICGx*`` cell whose test enable is ``scan_en``. The RTL has
 gates for each lane, each remap-table bank, each quadrant of the union masks,
-the index beat buffers, the register file and the vertex read registers, and
-synthesis may infer more. Gated and ungated flops are balanced together, and
+the index beat buffers, the register file, the vertex read registers and the
+crossing's status snapshot on each side. Synthesis infers no gate of its own. Gated and ungated flops are balanced together, and
 the port registers are kept near the mean arrival because the port budgets
 count from it. Clock wires use M4 to M7.
 
@@ -657,10 +672,10 @@ offset.
 The branch alone reaches the far macros about as late as the register tree
 reaches the registers. The offset is therefore made by delay buffers between
 the clock pin and the register tree's root. They are added until the latest
-macro leads the registers' mean arrival by 55 ps at FF, 5 ps over the 50 ps
-needed, and no further, because each one widens the derate gap on port paths.
-The run records do not give the offset at SS, so the 90 ps above stays an
-estimate.
+macro leads the registers' mean arrival by at least 55 ps at FF, 5 ps over the
+50 ps needed, and no further, because each one widens the derate gap on port
+paths. Run N has four of them, and its latest macro leads by 64.4 ps at FF and
+145.6 ps at SS (section SRAM clock offset).
 
 .. list-table::
    :header-rows: 1
@@ -669,22 +684,119 @@ estimate.
      - Run
      - Value
    * - Clock latency at SS (sign-off)
-     - J
-     - 389 ps
+     - N (full5)
+     - 383 ps
    * - Clock skew, port skew (sign-off)
-     - J
-     - 25.1 ps, 11.8 ps
+     - N (full5)
+     - 25.1 ps, 14.7 ps
    * - Hold cells on macro inputs
-     - A2, B, J
+     - N
      - 0
-   * - Hold cells (on scan inputs)
-     - L
-     - 1,617 (566)
+   * - Hold cells at the clock tree stage (on scan inputs)
+     - N
+     - 1,659 (458)
+   * - Hold cells of the ECO on the routed design
+     - N
+     - 458
 
 ``hclk`` has its own small tree from its pin at the south-west to the register
 file and the ``hclk`` side of the crossings. A clock that the tree builder
 leaves on its port net, as it may with ten registers or fewer, gets a buffer of
 its own.
+
+Clock gating
+------------
+
+Two thirds of the flops take their clock through one of the 43 gates, nearly
+all of them in the lanes. A flop counts as gated when its clock pin traces back
+through clock buffers to a gate's output. ``flow/gating_share.py`` makes the
+count from a netlist and the kit's Liberty files, and it stops on any clock
+that it cannot trace to a gate or a clock port.
+
+.. list-table:: Flops behind a clock gate, routed netlist of run N
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Gated
+     - Share (%)
+   * - ``u_ingress``
+     - 560
+     - 0
+     - 0.0
+   * - ``u_union``
+     - 1,626
+     - 1,024
+     - 63.0
+   * - ``u_frame_alloc``
+     - 1,789
+     - 0
+     - 0.0
+   * - ``u_prefix_sum``
+     - 618
+     - 0
+     - 0.0
+   * - ``u_broadcast``
+     - 492
+     - 0
+     - 0.0
+   * - ``gen_lane[*].u_lane`` (8 lanes)
+     - 14,268
+     - 14,218
+     - 99.6
+   * - ``u_gather``
+     - 2,681
+     - 1,024
+     - 38.2
+   * - ``u_arbiter``
+     - 2,592
+     - 0
+     - 0.0
+   * - ``u_regs`` (``hclk``)
+     - 67
+     - 28
+     - 41.8
+   * - ``u_cdc`` (both clocks)
+     - 485
+     - 270
+     - 55.7
+   * - ``u_reset_sync``
+     - 3
+     - 0
+     - 0.0
+   * - Total
+     - 25,181
+     - 16,564
+     - 65.8
+
+The ungated flops fall into these groups:
+
+* Synchronizers (14 flops) must sample every edge.
+* Valid flags and one-cycle pulses that form a gate's own enable (58 flops,
+  such as each lane's ``l0_valid``, ``entry_valid`` and ``lane_credit``, the
+  union unit's ``quadrant_enable`` and the gather's ``capture``) must clear
+  themselves, so they stay on the free clock.
+* Registers with no enable in the RTL load every cycle: the union unit's mask
+  stage and keep-write stage (233 flops), the gather's vertex frame port
+  (304), the crossing's event counters (128) and the register file's data
+  phase (36).
+* The arbiter's output register and skid (566 flops) load whenever the writer
+  is ready or the output is empty, which is nearly every cycle.
+* The rest, 7,388 flops, hold their value under an RTL enable and were not
+  given a gate. The largest groups are the frame allocator's block
+  descriptors (1,648), the arbiter's bypass, index-hold and stage registers
+  (1,900), the gather's slots and beat pipeline (1,306), and the ingress,
+  prefix-sum, broadcast and union registers (1,760). The enable counts come
+  from the enable marks that synthesis leaves in the register names.
+
+The RTL was frozen with the last group ungated. The workload's power report
+(full5) gives 17.4 mW to sequential cells and 8.9 mW to the clock network, of
+225.6 mW in all, of which the macros take 195.1 mW. Gating those 7,388 flops
+would save part of their clock-pin power, a few milliwatts at most, and it
+would change the RTL and rebuild the layout under the frozen outline. No
+report gives a reason for that change, so the group stays ungated and is
+listed as a weakness. Note that the share counts flops behind a gate, not how
+often each gate is closed.
 
 Power grid
 ==========
