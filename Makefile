@@ -38,7 +38,7 @@ define run_stage
 	  echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/$(1)/$(1).log
 endef
 
-.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails check-outline-fails gating gating-fails place-fails review-fails early ci flow-clean FORCE
+.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails check-outline-fails gating gating-fails place-fails rate-fails review-fails early ci flow-clean FORCE
 
 # Floorplan
 $(BUILD_DIR)/floorplan/inputs.md5: flow/setup.tcl flow/outline.tcl flow/floorplan.tcl $(NETLIST) $(FLOW_SDC) FORCE
@@ -156,6 +156,18 @@ place-fails: $(BUILD_DIR)/place/nampa_pbc.odb
 	  grep -E "^FAIL|name objects that the design lacks" $(BUILD_DIR)/check/$$fault/check.log; \
 	done
 
+# The throughput checks must fail on an output that gives one beat every two cycles
+RATE_DIR := $(BUILD_DIR)/rate
+
+rate-fails:
+	@rm -rf $(RATE_DIR); mkdir -p $(RATE_DIR)
+	python3 tests/cases/half_rate_output.py --design $(DESIGN_JSON) --out $(RATE_DIR)/rtl --list $(RATE_DIR)/files.txt
+	python3 tb/run_bench.py workload saturate --design $(DESIGN_JSON) --build $(RATE_DIR) --rtl $$(cat $(RATE_DIR)/files.txt) \
+	  > $(RATE_DIR)/bench.log 2>&1 || true
+	grep -E "^(pass|FAIL) |^    " $(RATE_DIR)/bench.log
+	grep -q "^FAIL test=workload " $(RATE_DIR)/bench.log || { echo "test=workload passed a half-rate output"; exit 1; }
+	grep -q "^FAIL test=saturate " $(RATE_DIR)/bench.log || { echo "test=saturate passed a half-rate output"; exit 1; }
+
 # The bench must fail on each design review case with its fix taken out
 # Each entry is case:script:test. The test name goes before --rtl, which takes every
 # word after it. A case whose bench does not build counts as not shown.
@@ -215,5 +227,5 @@ signoff:
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-netlist RESET_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v RESET_PLUSARGS=+scan_out_free RESET_SIM_DIR=$(BUILD_DIR)/checks/reset_final
-	$(MAKE) review-fails
+	$(MAKE) rate-fails review-fails
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD_DIR)/signoff/full

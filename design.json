@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=saturate",
-      "+test=random +seed=1",
+      "+test=random +seed=24",
       "+test=random +seed=2 +stall=60 +ready=40",
       "+test=backpressure +seed=3",
       "+test=malformed",

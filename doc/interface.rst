@@ -176,7 +176,8 @@ A beat moves at a rising ``core_clk`` edge at which valid and ready are both 1.
 Once valid is raised it stays raised, with the same data, address and last
 bit, until the beat moves. The compactor keeps this rule on ``pb_*`` except at
 a core reset (see Resets). You must keep it on ``vin_*`` and ``tin_*``, where
-it is not checked.
+it is not checked. While ``pb_valid`` is low, ``pb_addr`` and ``pb_data`` carry
+no meaning and may take any value.
 
 A block is the vertex beats up to and including the one with ``vin_last``, and
 the triangle beats up to and including the one with ``tin_last``. It ends when
@@ -359,7 +360,14 @@ Throughput
 ==========
 
 The output gives one beat per cycle while ``pb_ready`` is high and beats are
-waiting. A block is processed in P = ceil(16 / ``NUM_LANES``) passes, and pass
+waiting. A header or vertex beat waits from the cycle after the gather unit
+makes it, and an index beat from the cycle after its lane closes it. Neither
+can be seen at the ports, so the rule is held at the ports in two workloads
+whose rate follows from the figures below: with every frame in use and only
+output-bound blocks, the output never idles while ``pb_ready`` is high
+(``out_idle_cycles`` is 0), and in the lane-bound workload a block enters at
+least every 256 cycles. In any other traffic the output may idle between
+beats, and no latency is specified. A block is processed in P = ceil(16 / ``NUM_LANES``) passes, and pass
 p covers tiles p x ``NUM_LANES`` to (p + 1) x ``NUM_LANES`` - 1, up to tile
 15. G is the number of 8-entry groups up to the highest index that the block
 keeps, floor(m / 8) + 1 for the highest kept index m, counting indices at or
@@ -375,7 +383,7 @@ T cycles, where T is the largest of these:
   included
 
 The union unit also needs about N + 16 cycles per block, which sets T only for
-blocks of few triangles. No latency is specified.
+blocks of few triangles.
 
 .. list-table:: Throughput figures (``NUM_LANES`` = 8)
    :header-rows: 1
