@@ -212,3 +212,8 @@ run N on the final database. Run K rebuilt run J from its scripts, with only com
 wrote the same DEF. Run N's layout was signed off twice, as ``full4`` and, after
 assertions were added to the RTL that leave the netlist unchanged, as
 ``full5`` (``06_grid.rst``).
+
+``07_closure.rst`` records the work on the frozen design after ``full5``: the
+outline taken as a limit (the rebuilt layout is run N's), three attempts at the
+mutant bar, the clock-gating count, the ten worst paths and their exposure to
+the kit update, and the full sign-off ``full6``.
