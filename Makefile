@@ -38,7 +38,7 @@ define run_stage
 	  echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/$(1)/$(1).log
 endef
 
-.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails check-outline-fails gating gating-fails place-fails rate-fails review-fails early ci flow-clean FORCE
+.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails check-outline-fails gating gating-fails place-fails rate-fails mutant-proofs mutant-proofs-fails review-fails early ci flow-clean FORCE
 
 # Floorplan
 $(BUILD_DIR)/floorplan/inputs.md5: flow/setup.tcl flow/outline.tcl flow/floorplan.tcl $(NETLIST) $(FLOW_SDC) FORCE
@@ -168,6 +168,22 @@ rate-fails:
 	grep -q "^FAIL test=workload " $(RATE_DIR)/bench.log || { echo "test=workload passed a half-rate output"; exit 1; }
 	grep -q "^FAIL test=saturate " $(RATE_DIR)/bench.log || { echo "test=saturate passed a half-rate output"; exit 1; }
 
+# Proofs for three mutants whose proofs the sign-off command leaves undecided
+MUTANT_DIR := $(BUILD_DIR)/mutants
+MUTANT_LIMIT ?= 600
+MUTANT_PROVE := python3 tests/mutants/prove_mutant.py --out $(MUTANT_DIR) --time-limit $(MUTANT_LIMIT)
+
+mutant-proofs:
+	for case in index-beats lane6-forward broadcast-ce; do $(MUTANT_PROVE) $$case; done
+
+# Each broken variant must give a counterexample (exit 1); a time-out or an error fails
+mutant-proofs-fails:
+	@for run in index-beats:broken lane6-forward:broken broadcast-ce:broken broadcast-ce:clash; do \
+	  status=0; $(MUTANT_PROVE) $${run%:*} --variant $${run#*:} || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "mutant proofs: $$run gave no counterexample"; exit 1; fi; \
+	done; \
+	echo "mutant proofs: every broken variant gave a counterexample"
+
 # The bench must fail on each design review case with its fix taken out
 # Each entry is case:script:test. The test name goes before --rtl, which takes every
 # word after it. A case whose bench does not build counts as not shown.
@@ -217,15 +233,28 @@ flow-clean:
 # Clock tree, routing and hand-off views
 include flow/backend.mk
 
+# Kit update ECO, its checks and the hand-off views
+include eco/eco.mk
+
 # Full rebuild and sign-off
 # Build everything from the netlist to GDS and views, run the project's own
 # checks on the routed design, then the sign-off command on the whole.
-.PHONY: signoff
+.PHONY: signoff signoff-eco
 signoff:
 	$(MAKE) place check finish gds views
 	$(MAKE) check-final check-final-fails check-outline-fails gating gating-fails
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-netlist RESET_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v RESET_PLUSARGS=+scan_out_free RESET_SIM_DIR=$(BUILD_DIR)/checks/reset_final
-	$(MAKE) rate-fails review-fails
+	$(MAKE) rate-fails mutant-proofs mutant-proofs-fails review-fails
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD_DIR)/signoff/full
+	$(MAKE) signoff-eco
+
+# Kit update ECO on the frozen routed design, its own checks, its sign-off and the hand-off views
+signoff-eco:
+	$(MAKE) kit-update kit-impact eco-kit eco-kit-fails eco-check eco-check-fails eco-kit-equiv
+	$(MAKE) gating GATING_NETLIST=$(KIT_DIR)/final/nampa_pbc.v
+	$(MAKE) scan-sim SCAN_NETLIST=$(KIT_DIR)/final/nampa_pbc.v SCAN_SIM_DIR=$(BUILD_DIR)/checks/scan_eco
+	$(MAKE) reset-sim-netlist RESET_NETLIST=$(KIT_DIR)/final/nampa_pbc.v RESET_PLUSARGS=+scan_out_free RESET_SIM_DIR=$(BUILD_DIR)/checks/reset_eco
+	signoff run signoff/nampa_pbc_eco.toml -j 8 --out $(BUILD_DIR)/signoff/eco
+	$(MAKE) handoff

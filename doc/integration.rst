@@ -4,9 +4,10 @@ Integration notes
 
 ``nampa_pbc`` is a hard block, placed once in each tiling unit. The geometry
 pipe abuts its west edge, and the parameter-buffer writer sits across the
-tiling unit from its east edge. The block is a 3:2 rectangle of about 293 x
-196 um. That size rests on an estimated cell area and is fixed at RTL freeze,
-which is not yet declared.
+tiling unit from its east edge. The block is a 317.614 x 211.680 um rectangle
+(67,232.5 um2), fixed since RTL freeze. The views that you receive come from
+the kit-update ECO of the frozen layout (section Kit update), and they are
+built as section Views describes.
 
 Ports and budgets
 =================
@@ -14,46 +15,55 @@ Ports and budgets
 The ports and their behaviour are given in the Interface specification. The
 budgets below are the time that the top level may use outside the block, in
 the ``func`` mode. They count from the mean clock arrival at the block's port
-registers, and the block's Liberty views carry the matching arcs.
+registers, which is the reference that the block's Liberty views use, so you
+time the top against the views with no further offset. Every input is timed
+as driven by ``BUFx2_ASAP7_75t_L``, and every output comes from a flop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 22 18 28
+   :widths: 22 10 14 22 18 14
 
    * - Interface
      - Edge
+     - Layer
      - Ports
      - Outside budget
      - Output load
    * - Vertex and triangle input
      - west
-     - ``vin_*``, ``tin_*``
+     - M4
+     - ``vin_*``, ``tin_*`` (326)
      - 375 ps
      - 4 fF
    * - Output
      - east
-     - ``pb_*``
+     - M4
+     - ``pb_*`` (285)
      - 470 ps
      - 10 fF
    * - AHB-Lite
      - south
-     - ``h*``, ``hresetn``
+     - M7
+     - ``h*`` (82), ``hresetn``
      - 1.25 ns
      - 4 fF
    * - Test
      - south
-     - ``scan_*``
+     - M7
+     - ``scan_*`` (33)
      - 2.5 ns in ``shift``
      - 4 fF
    * - Clocks and core reset
      - south
+     - M7
      - ``core_clk``, ``hclk``, ``core_rst_n``
      - ``core_rst_n`` is asynchronous
      -
 
-Every input is timed as driven by ``BUFx2_ASAP7_75t_L``, and every output
-comes from a flop. ``core_clk`` enters near the middle of the
-south edge. All other south pins are at its west end.
+The west and east pins lie in the middle band of their edge, from y = 48.8 to
+162.9 um. The south pins lie at the west end of the south edge, from x = 2 to
+79.4 um, except ``core_clk``, which enters at x = 172.9 um between the vertex
+frames. The abstract gives every pin's shape.
 
 Clocks
 ======
@@ -61,7 +71,10 @@ Clocks
 ``core_clk`` runs at 1.067 GHz (0.937 ns) and ``hclk``, the AHB-Lite fabric's
 clock, at 400 MHz. The two clocks are asynchronous, and every crossing between
 them is inside the block, so you need no phase relation between them. In the
-``shift`` mode both run at 100 MHz from their own ports.
+``shift`` mode both run at 100 MHz from their own ports. The block's own trees
+give ``core_clk`` an insertion delay of about 383 ps at SS and 229 ps at FF,
+and ``hclk`` about 124 ps at SS (sign-off of the frozen layout, full6). The
+Liberty views carry these as the clock's latency to the port registers.
 
 Resets
 ======
@@ -115,12 +128,18 @@ A write of ``CTRL`` alone never moves the output address. After a reset of the
 register file, ``OUT_BASE`` is 0 and must be written again before ENABLE is
 set.
 
-Macros and power
+Power and supply
 ================
+
+There is one always-on supply. ``VDD`` and ``VSS`` are the block's M8 and M9
+straps, at a 10.8 um pitch, which are its supply pins, and the top level joins
+its grid to them. The block's signals use M2 to M7.
 
 The block holds 19 SRAM macros of the PDK. They come as abstracts with a
 typical timing view only, and no layout. The GDS carries them as empty cells,
-and every timing and power figure that rests on them is an estimate.
+and every timing and power figure that rests on them is an estimate. Sign-off
+gives each macro the power below, and the hand-off's ``macro_power.csv``
+lists each instance with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -151,30 +170,43 @@ and every timing and power figure that rests on them is an estimate.
      -
      - 135 mW
 
-The cells' own power comes from the testbench's workload run. The block is held to a static drop of 3 % of 0.7 V (21 mV) per
-rail at the typical corner, measured from its own supply pins. It is one flat
-level and uses that budget alone. The top level's drop to those pins adds to
-the block's, so the shares of the two levels must be agreed against the
-measured figure.
+The block's power comes from the testbench's workload run at the signed-off
+period, with the macros' power counted as sign-off's model of them gives it.
+The block is held to a static drop of 3 % of 0.7 V (21 mV) per rail, measured
+from its own M9 supply pins with ideal supplies there. The top level's drop to
+those pins adds to the block's, so share out the budget against the block's
+measured figures in ``block_power.txt``.
 
-Supply
-======
+.. list-table::
+   :header-rows: 1
 
-There is one always-on supply. ``VDD`` and ``VSS`` are the block's M8 and M9
-straps, which are its supply pins, and the top level joins its grid to them.
-The block's signals use M1 to M7 only.
+   * - Figure
+     - Frozen layout (full6)
+     - ECO layout
+   * - Power at the workload
+     - 225.6 mW
+     - see ``block_power.txt``
+   * - Static drop, VDD
+     - 1.70 % (11.9 mV)
+     - see ``block_power.txt``
+   * - Static drop, VSS
+     - 1.69 % (11.8 mV)
+     - see ``block_power.txt``
 
 Keep-out
 ========
 
-A square of 58.7 um centered at (97.8, 97.8) um from the block's lower-left
-corner is reserved for the GPU's process and thermal monitor. These figures are
-at the estimated outline. Inside it the block has no cell, macro, row or M1 to
-M4 shape, power included, and no top-level M1 to M4 routing may cross it. The
-block's own wires cross it on M5 to M7, and its straps on M5, M6, M8 and M9.
+A square of 63.56 x 63.72 um, from (74.088, 73.980) to (137.646, 137.700) um
+from the block's lower-left corner, is reserved for the GPU's process and
+thermal monitor. Inside it the block has no cell, macro, row or M1 to M4
+shape, power included, so the monitor may use M1 to M4 there. The block's own
+wires cross it on M5 to M7, and its straps on M5 and above. No top-level wire may
+enter it below M5.
 
-The monitor's signal and supply connections are not yet planned. Tracks for
-them above the keep-out must be reserved before the outline is frozen.
+The monitor's signal and supply connections are not planned. The keep-out lies
+inside the block, and the block has no reserved tracks or pins through which
+the monitor's wires could reach the top level, so these connections are an open
+item of the floorplan.
 
 Scan
 ====
@@ -184,34 +216,59 @@ Chains 0 to 14 hold the ``core_clk`` flops, balanced in length, and chain 15
 holds the ``hclk`` flops. Every scan flop has a QN output only, so a chain of
 odd length inverts its data. In the ``shift`` mode ``scan_en`` is 1 and both
 clocks run at 100 MHz. ``scan_en`` must be held at 0 in functional operation.
-The chain lengths and order come with the netlist.
+The ECO keeps every flop and chain as frozen: chains 0 to 14 hold 1,662 or
+1,663 flops and chain 15 holds 245.
+
+Kit update
+==========
+
+The late kit update bans every xp33-drive cell at every Vt, and the AOI333 and
+OAI333 cells, and raises wire capacitance by 12 % on M1 to M3 and 8 % on M4 to
+M7. The views come from an ECO on the frozen routed database that replaced
+each of the 44,350 banned instances. Of these, 40,675 took the same function
+at an allowed drive in place, and 3,675 of functions that exist only at the
+xp33 drive became small groups of allowed cells. The outline, pins, macros,
+keep-out and power grid are as frozen. ``changed_instances.tsv`` lists every
+instance added, removed, resized or moved against the frozen database, and
+the README gives the counts and the sign-off of both layouts.
 
 Views
 =====
 
-The Makefile builds these views from the routed database.
+``make handoff`` builds these views from the ECO's database into
+``build/handoff/``. Each timing view is written in a session of its own, from
+the constraints without ``set_driving_cell``, so that the top level reads the
+block's own arcs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 28 72
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``nampa_pbc.gds``
      - the block's layout, with the memories as empty cells
-   * - LEF
-     - the abstract, with the outline, signal pins on M4 and M5, supply pins
+   * - ``nampa_pbc.lef``
+     - the abstract, with the outline, signal pins on M4 and M7, supply pins
        on M8 and M9, and obstructions
-   * - Liberty
-     - timing of the block's ports at the slow (SS, 0.63 V, 100 C) and fast
-       (FF, 0.77 V) corners
-   * - Netlist
-     - the routed Verilog netlist, with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed block, one file per corner
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - ``nampa_pbc_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing of the block's ports at SS (0.63 V, 100 C), TT and FF
+   * - ``nampa_pbc.v``
+     - the routed netlist, with the scan chains stitched
+   * - ``nampa_pbc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the routed block, extracted with the updated rules.
+       The kit's rules hold one corner, so the three files are the same
+       extraction.
+   * - ``func.sdc``, ``shift.sdc``
+     - the block's constraints of each mode
+   * - ``macro_power.csv``
+     - each macro instance with the power that sign-off gives it
+   * - ``block_power.txt``
+     - the block's power at the workload and its static drop per rail, from
+       the ECO's sign-off
+   * - ``changed_instances.tsv``
+     - every instance that the ECO added, removed, resized or moved
 
-After the kit update the same views come from the ECO, with the macro power
-figures above and a list of the instances that changed against the frozen
-database.
+To rebuild them from a clean checkout, run ``make signoff`` (which builds and
+signs off the frozen design and the ECO) or, with both already built and the
+ECO signed off, ``make handoff``.

@@ -875,6 +875,53 @@ The kit update bans every xp33-drive cell at every Vt, and the ``AOI333`` and
 instance, hold and clock-tree cells included, and keeps the outline, pins,
 macro placement, keep-out and power grid exactly as frozen.
 
+Kit update
+==========
+
+``eco/kit_update.py`` derives the updated views from the installed platform at
+build time, into ``build/kit_update``. The banned masters are found by rule
+from the cell names of every Liberty file that the platform lists for the
+flow: 90 of 606 cells, 30 in each Vt. AOI333 and OAI333 exist only at the
+xp33 drive, so the second rule adds none. Eighteen functions exist only at
+xp33 (A2O1A1I, AOI222, AOI311, AOI32, AOI321, AOI33, AOI331, AOI332, AOI333,
+OAI222, OAI311, OAI32, OAI321, OAI322, OAI33, OAI331, OAI332 and OAI333), and
+each needs another cell or a group of cells. Eleven of them have a
+non-inverting twin at an allowed drive.
+
+The extraction rules hold a block of pattern tables for each metal, and each
+table gives the capacitance of a wire on that metal with its neighbours above,
+below and beside it. A table's capacitances are therefore assigned to the
+metal being extracted and take its factor, 1.12 on M1 to M3 and 1.08 on M4 to
+M7, while resistance and M8 and above stay as they are. The extractor books
+coupling to a wire on another layer on the wire being extracted, and the
+tables cannot tell which part of a fringe value belongs to which layer. An M3
+wire under M4 so gains 12 % on all of its capacitance, which errs by at most
+4 points on its coupling to M4. The flow's per-layer RC estimates are scaled
+alike, and its two layer-free estimates take 1.12. On run N the scaled rules
+raise the total net capacitance by 9.1 %, from 187.0 to 204.1 pF.
+
+The ECO (``eco/``, ``make eco-kit``) works on the frozen routed database in
+stages that each save a database:
+
+#. Read the frozen database and the updated RC, and bar the banned masters
+   from every later step.
+#. Replace each banned instance in place by the same function and Vt at the
+   smallest allowed drive, or, for the xp33-only functions, by a group of
+   allowed cells that ``eco/kit_groups.py`` derives from the Liberty functions
+   and checks against the original on its whole truth table (OAI322 becomes
+   an OR3 feeding an OAI221, for example).
+#. Legalize the new and resized cells with every other instance locked.
+#. Repair on the updated estimates only the ends that miss.
+#. Route the changed nets again, with no overflow, router or antenna
+   violation, and repair hold on the extracted wires with the flow's 4 ps
+   margin.
+#. Fill and write the database, DEF, netlist and GDS.
+
+The ECO's own checks (``make eco-check``) compare its DEF with the frozen one:
+no banned master, the macros, the power grid on every layer, the keep-out, the
+outline, rows and pins. ``make eco-check-fails`` shows each of them failing on
+a copy of the frozen DEF with one fault.
+
 Implementation
 ==============
 

@@ -82,7 +82,8 @@ $(BUILD_DIR)/views/inputs.md5: flow/setup.tcl flow/views.tcl $(BUILD_DIR)/final/
 
 $(BUILD_DIR)/views/nampa_pbc_%.lib: $(BUILD_DIR)/views/inputs.md5
 	@echo "== views at the $* corner"
-	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views/views_$*.log
+	VIEW_CORNER=$* VIEW_SOURCE=$(FLOW_BUILD)/final VIEW_SPEF=$(FLOW_BUILD)/final/nampa_pbc.spef VIEW_DIR=$(FLOW_BUILD)/views $(PNR_RUN) flow/views.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/views/views_$*.log
 
 $(BUILD_DIR)/views/nampa_pbc.lef: $(BUILD_DIR)/views/nampa_pbc_slow.lib
 

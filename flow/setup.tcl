@@ -14,7 +14,7 @@ set scan_en_free 1
 if {![info exists flow_corners]} {
   set flow_corners slow
 }
-set corner_files {slow SS fast FF}
+set corner_files {slow SS typical TT fast FF}
 set libraries $platform/lib/NLDM
 define_corners {*}$flow_corners
 foreach corner $flow_corners {

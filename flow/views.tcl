@@ -4,9 +4,10 @@ set corner $::env(VIEW_CORNER)
 set flow_corners [list $corner]
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-read_db $::env(FLOW_BUILD)/final/nampa_pbc.odb
+set source_folder $::env(VIEW_SOURCE)
+read_db $source_folder/nampa_pbc.odb
 set_wire_values
-set folder $::env(FLOW_BUILD)/views
+set folder $::env(VIEW_DIR)
 file mkdir $folder
 
 # Read the constraints without input drivers
@@ -22,7 +23,7 @@ close $source
 close $constraints
 read_sdc $folder/nampa_pbc_$corner.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_BUILD)/final/nampa_pbc.spef
+read_spef $::env(VIEW_SPEF)
 
 # Write the timing view of this corner
 write_timing_model -corner $corner -library_name nampa_pbc_$corner $folder/nampa_pbc_$corner.lib
