@@ -1,7 +1,7 @@
 # Kit update ECO on the frozen routed layout
 # The including Makefile gives BUILD_DIR, PLATFORM_DIR, FLOW_SDC, THREADS, PNR_RUN and record_inputs.
 
-.PHONY: kit-update kit-impact eco-kit eco-kit-fails eco-kit-equiv eco-kit-clean handoff
+.PHONY: kit-update kit-impact eco-kit eco-kit-fails eco-kit-equiv eco-kit-clean handoff eco-picture
 
 KIT_DIR := $(BUILD_DIR)/eco_kit
 KIT_VIEWS ?= $(BUILD_DIR)/kit_update
@@ -26,7 +26,7 @@ kit-update: $(KIT_RULES)
 
 # Timing of the frozen layout with the updated rules, and its banned cells
 kit-impact: $(KIT_RULES) $(KIT_FROZEN_DEF)
-	sh eco/impact.sh $(KIT_VIEWS)
+	KIT_BUILD=$(BUILD_DIR) sh eco/impact.sh $(KIT_VIEWS)
 
 # Run a kit update script with its log and time
 # Each stage reads the step before it from the ECO's own build folder.
@@ -222,3 +222,8 @@ handoff: $(KIT_DIR)/final/nampa_pbc.odb $(KIT_DIR)/final/nampa_pbc.gds $(KIT_DIR
 	python3 flow/handoff_power.py --report $(HANDOFF_SIGNOFF)/report.json --limits signoff/nampa_pbc.limits.toml \
 	  --out $(HANDOFF_DIR)
 	ls -l $(HANDOFF_DIR)
+
+# Picture of the ECO's layout
+eco-picture: $(KIT_DIR)/final/nampa_pbc.def
+	PICTURE_DEF=$(abspath $(KIT_DIR))/final/nampa_pbc.def PICTURE_PNG=$(abspath $(KIT_DIR))/final/nampa_pbc.png \
+	  python3 flow/picture.py

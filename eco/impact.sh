@@ -3,9 +3,10 @@
 
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$(realpath -m "${1:-$root/build/kit_update}")
+build=$(realpath -m "${KIT_BUILD:-$root/build}")
+out=$(realpath -m "${1:-$build/kit_update}")
 export PLATFORM_DIR="${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}"
-export IMPACT_DEF="$root/build/final/nampa_pbc.def"
+export IMPACT_DEF="$build/final/nampa_pbc.def"
 export IMPACT_ROOT="$root"
 export IMPACT_LIBERTY="$out/liberty"
 
@@ -17,8 +18,8 @@ cat "$out/rules_ratio.log"
 
 # Count the banned cells
 # The DEF from before the hold ECO tells the ECO's hold cells from the earlier ones.
-python3 "$root/eco/banned_count.py" "$root/build/final/nampa_pbc.v" "$out/banned_masters.txt" \
-  --before-eco "$root/build/route/nampa_pbc.def" --out "$out/banned_design.txt"
+python3 "$root/eco/banned_count.py" "$build/final/nampa_pbc.v" "$out/banned_masters.txt" \
+  --before-eco "$build/route/nampa_pbc.def" --out "$out/banned_design.txt"
 
 # Copy the sequential libraries without the clock-gate arcs' when condition
 mkdir -p "$IMPACT_LIBERTY"

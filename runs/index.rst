@@ -217,3 +217,7 @@ assertions were added to the RTL that leave the netlist unchanged, as
 outline taken as a limit (the rebuilt layout is run N's), three attempts at the
 mutant bar, the clock-gating count, the ten worst paths and their exposure to
 the kit update, and the full sign-off ``full6``.
+
+``08_kit_update.rst`` records the kit update: its impact on run N's routed
+database, the ECO that replaces every banned instance on that database, its
+own checks and its sign-off ``eco``.
