@@ -74,7 +74,8 @@ them is inside the block, so you need no phase relation between them. In the
 ``shift`` mode both run at 100 MHz from their own ports. The block's own trees
 give ``core_clk`` an insertion delay of about 383 ps at SS and 229 ps at FF,
 and ``hclk`` about 124 ps at SS (sign-off of the frozen layout, full6). The
-Liberty views carry these as the clock's latency to the port registers.
+ECO's ``core_clk`` latency at SS is 390 ps (eco). The Liberty views carry
+these as the clock's latency to the port registers.
 
 Resets
 ======
@@ -182,16 +183,16 @@ measured figures in ``block_power.txt``.
 
    * - Figure
      - Frozen layout (full6)
-     - ECO layout
+     - ECO layout (eco)
    * - Power at the workload
      - 225.6 mW
-     - see ``block_power.txt``
+     - 226.4 mW
    * - Static drop, VDD
      - 1.70 % (11.9 mV)
-     - see ``block_power.txt``
+     - 1.70 % (11.9 mV)
    * - Static drop, VSS
      - 1.69 % (11.8 mV)
-     - see ``block_power.txt``
+     - 1.69 % (11.8 mV)
 
 Keep-out
 ========

@@ -221,6 +221,7 @@ handoff: $(KIT_DIR)/final/nampa_pbc.odb $(KIT_DIR)/final/nampa_pbc.gds $(KIT_DIR
 	cp $(KIT_DIR)/report/changed_instances.tsv $(HANDOFF_DIR)/
 	python3 flow/handoff_power.py --report $(HANDOFF_SIGNOFF)/report.json --limits signoff/nampa_pbc.limits.toml \
 	  --out $(HANDOFF_DIR)
+	mv $(HANDOFF_DIR)/work $(HANDOFF_DIR)/logs
 	ls -l $(HANDOFF_DIR)
 
 # Picture of the ECO's layout

@@ -214,3 +214,123 @@ The ECO's own checks
    * - ``make eco-kit-equiv``
      - the ECO netlist against the RTL (scan outputs off, ``scan_en`` at 0)
      - not shown failing in this record
+
+The ECO was built again by ``make`` in an empty build folder from commit
+0ef3694 (frozen layout included, 5 minutes, then 4 minutes for the ECO): the
+DEF and netlist equal those that were signed off. On that build every own
+check passed, and each failing case failed as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Result
+     - Time
+   * - ``make eco-check``
+     - 0 failed: no banned master among 1,008,697 components, 19 macros, every
+       VDD and VSS shape (70,302 and 71,101), keep-out, outline, 2,866 rows,
+       732 pins as frozen
+     - 51 s
+   * - ``make eco-kit-fails``
+     - both wrong replacements and the frozen layout's banned cells caught
+     - 20 s
+   * - ``make eco-check-fails``
+     - each of the seven faults failed its own item alone
+     - 332 s
+   * - ``make eco-kit-equiv``
+     - ``EQUIVALENT`` (exit 0), ``scan_en`` at 0, scan outputs off, 19 macros
+       compared at their pins
+     - 45 s
+   * - ``make gating`` on the ECO netlist
+     - 16,564 of 25,181 flops gated (65.8 %), as frozen
+     - 30 s
+   * - ``make scan-sim`` on the ECO netlist
+     - ``SCAN SHIFT PASS: 16 chains`` (1,662 or 1,663 flops, and 245)
+     - 7 s
+   * - ``make reset-sim-netlist`` on the ECO netlist
+     - ``RESET X PASS``, 0 unknown samples
+     - 2 s
+
+Sign-off of the ECO (eco)
+-------------------------
+
+``signoff run signoff/nampa_pbc_eco.toml -j 8 --record --out build/signoff/eco``
+ran at commit 0ef3694 on the ECO's routed database, with every corner
+extracted by the updated rules and the frozen synthesized netlist as the
+reference, and took 70 minutes. 28 checks passed, ``frozen`` among them
+(ports, pins, pin order, outline and every shape on V7, M8, V8 and M9
+unchanged). ``mutants`` failed with the frozen design's draw and survivors,
+because ``signoff/pending`` had no row under the ECO configuration's name,
+so the verdict was ``SIGNOFF FAIL``. With the row added, the mutant check
+alone (``--only mutants``, run ``eco_mutants``) gave ``OPEN``. Excerpt::
+
+    PASS  frozen       8 of 8 items passed, 834 s
+    FAIL  mutants      1 of 2 items passed, 1042 s
+    PASS  slack        36 of 36 items passed, 2143 s
+    PASS  drc          3 of 3 items passed, 2400 s
+    PASS  routing      6 of 6 items passed, 4087 s
+    SIGNOFF FAIL nampa_pbc_eco (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (full6)
+     - ECO (eco)
+   * - Setup slack, func, SS / TT / FF
+     - 75.6 / 200.8 / 239.2 ps
+     - 50.6 / 197.0 / 233.6 ps
+   * - Hold slack, func, SS / TT / FF
+     - 16.1 / 14.5 / 8.5 ps
+     - 11.7 / 15.6 / 9.0 ps
+   * - Setup slack, shift, SS / TT / FF
+     - 794.4 / 839.0 / 864.2 ps
+     - 792.1 / 837.3 / 863.1 ps
+   * - Hold slack, shift, SS / TT / FF
+     - 16.1 / 14.5 / 8.5 ps
+     - 11.7 / 15.6 / 9.0 ps
+   * - Banned instances
+     - 44,350
+     - 0
+   * - Cells added, removed, resized, moved (sign-off's count)
+     -
+     - 7,357, 3,675, 40,691, 1,688
+   * - Nets routed again (sign-off's count)
+     -
+     - 55,854
+   * - Placed cells, SLVT share
+     - 97,367, 0.9 %
+     - 101,049, 0.9 %
+   * - Utilization (sign-off's count)
+     - 51.3 %
+     - 51.8 %
+   * - Power at the workload
+     - 225.6 mW
+     - 226.4 mW
+   * - Static drop, VDD and VSS
+     - 1.70 %, 1.69 %
+     - 1.70 %, 1.69 %
+   * - DRC, LVS, router violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Mutants, all modules and control
+     - 24 of 30, 20 of 20
+     - 24 of 30, 20 of 20
+
+The sign-off counts 55,854 nets as routed again, where the ECO's route stage
+destroyed and routed 80,432 and the changed-instance list finds 52,175 with
+other wiring than frozen. The command compares nets by its own rule, which
+this record does not reproduce. Setup at SS lost 25 ps against the frozen
+layout, 6.5 ps of it to the heavier wires and the rest to the groups, which
+add a stage to the paths that held an xp33-only cell.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the views of section Views of the integration notes
+from the ECO's database in under a minute: the GDS, the abstract, Liberty at
+SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each from a session
+of its own, the netlist, the SPEF with the updated rules under each corner's
+name, both modes' SDC, ``macro_power.csv`` (195.1 mW over the 19 macros,
+Liberty's part and sign-off's fixed figure), ``block_power.txt`` (226.4 mW,
+drop 1.70 % on VDD and 1.69 % on VSS) and ``changed_instances.tsv``.
