@@ -482,11 +482,12 @@ Release run of the frozen design
 --------------------------------
 
 ``signoff run signoff/nampa_pbc.toml --release -j 8 --out build/signoff/release``
-ran once at commit a85978b on the same layout, in 76 minutes. The release bars
+ran once at commit a85978b on the same layout, in 73 minutes. The release bars
 let nothing stand open, so the mutant bar, which ``signoff/pending`` lists,
 fails there::
 
     FAIL  mutants      1 of 2 items passed, 2006 s
     SIGNOFF FAIL nampa_pbc (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every other check passed, with the figures of ``full6``.
+Every other check passed, with the figures of ``full6``, and the record
+check found all 17 recorded figures equal.
