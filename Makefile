@@ -16,6 +16,9 @@ include tools/checks.mk
 NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(SYNTH_SDC)
 SIGNOFF_CONFIG ?= signoff/nampa_pbc.toml
+# Extra options for the two whole sign-off runs of make signoff, such as
+# SIGNOFF_FLAGS='--release --record' for a release
+SIGNOFF_FLAGS ?=
 
 export FLOW_DIR := $(CURDIR)/flow
 export FLOW_BUILD := $(abspath $(BUILD_DIR))
@@ -239,16 +242,20 @@ include eco/eco.mk
 # Full rebuild and sign-off
 # Build everything from the netlist to GDS and views, run the project's own
 # checks on the routed design, then the sign-off command on the whole.
-.PHONY: signoff signoff-eco
+.PHONY: signoff signoff-eco signoff-verdicts
 signoff:
+	@rm -f $(BUILD_DIR)/signoff/full.rc $(BUILD_DIR)/signoff/eco.rc
 	$(MAKE) place check finish gds views
 	$(MAKE) check-final check-final-fails check-outline-fails gating gating-fails
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-netlist RESET_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v RESET_PLUSARGS=+scan_out_free RESET_SIM_DIR=$(BUILD_DIR)/checks/reset_final
 	$(MAKE) rate-fails mutant-proofs mutant-proofs-fails review-fails
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD_DIR)/signoff/full
+	@mkdir -p $(BUILD_DIR)/signoff
+	rc=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full 2>&1 | tee $(BUILD_DIR)/signoff/full.log || rc=$$?; \
+	  echo "$$rc" > $(BUILD_DIR)/signoff/full.rc
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-verdicts
 
 # Kit update ECO on the frozen routed design, its own checks, its sign-off and the hand-off views
 signoff-eco:
@@ -256,5 +263,17 @@ signoff-eco:
 	$(MAKE) gating GATING_NETLIST=$(KIT_DIR)/final/nampa_pbc.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(KIT_DIR)/final/nampa_pbc.v SCAN_SIM_DIR=$(BUILD_DIR)/checks/scan_eco
 	$(MAKE) reset-sim-netlist RESET_NETLIST=$(KIT_DIR)/final/nampa_pbc.v RESET_PLUSARGS=+scan_out_free RESET_SIM_DIR=$(BUILD_DIR)/checks/reset_eco
-	signoff run signoff/nampa_pbc_eco.toml -j 8 --out $(BUILD_DIR)/signoff/eco
+	@mkdir -p $(BUILD_DIR)/signoff
+	rc=0; signoff run signoff/nampa_pbc_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/eco 2>&1 | tee $(BUILD_DIR)/signoff/eco.log || rc=$$?; \
+	  echo "$$rc" > $(BUILD_DIR)/signoff/eco.rc
 	$(MAKE) handoff
+
+# Both configurations are judged even when the first fails; make signoff then
+# fails here if either sign-off run ended with a non-zero status (FAIL or ERROR)
+signoff-verdicts:
+	@fail=0; for run in full eco; do \
+	  rc=$$(cat $(BUILD_DIR)/signoff/$$run.rc 2>/dev/null || echo missing); \
+	  verdict=$$(grep -h '^SIGNOFF ' $(BUILD_DIR)/signoff/$$run.log 2>/dev/null | tail -n 1); \
+	  echo "sign-off $$run: exit $$rc: $${verdict:-no verdict line found}"; \
+	  [ "$$rc" = 0 ] || fail=1; \
+	done; exit $$fail
