@@ -266,7 +266,7 @@ signoff-eco:
 	@mkdir -p $(BUILD_DIR)/signoff
 	rc=0; signoff run signoff/nampa_pbc_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/eco 2>&1 | tee $(BUILD_DIR)/signoff/eco.log || rc=$$?; \
 	  echo "$$rc" > $(BUILD_DIR)/signoff/eco.rc
-	$(MAKE) handoff
+	$(MAKE) handoff handoff-fails
 
 # Both configurations are judged even when the first fails; make signoff then
 # fails here if either sign-off run ended with a non-zero status (FAIL or ERROR)

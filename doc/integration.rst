@@ -239,7 +239,10 @@ Views
 ``make handoff`` builds these views from the ECO's database into
 ``build/handoff/``. Each timing view is written in a session of its own, from
 the constraints without ``set_driving_cell``, so that the top level reads the
-block's own arcs.
+block's own arcs. ``make handoff`` then compares the three timing views arc by
+arc and fails unless each clock-to-output and clock insertion arc is slower at
+SS than at TT and at TT than at FF, with FF at most 0.9 of SS, since a view
+written with several corners loaded can carry the slow corner's delays.
 
 .. list-table::
    :header-rows: 1

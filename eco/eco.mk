@@ -222,7 +222,16 @@ handoff: $(KIT_DIR)/final/nampa_pbc.odb $(KIT_DIR)/final/nampa_pbc.gds $(KIT_DIR
 	python3 flow/handoff_power.py --report $(HANDOFF_SIGNOFF)/report.json --limits signoff/nampa_pbc.limits.toml \
 	  --out $(HANDOFF_DIR)
 	mv $(HANDOFF_DIR)/work $(HANDOFF_DIR)/logs
+	python3 flow/check_views.py $(foreach c,ss tt ff,$(HANDOFF_DIR)/nampa_pbc_$(c).lib) | tee $(HANDOFF_DIR)/logs/check_views.log
 	ls -l $(HANDOFF_DIR)
+
+# The corner-order check of the timing views, seen failing on a fast view that holds the slow delays
+.PHONY: handoff-fails
+handoff-fails:
+	@mkdir -p $(HANDOFF_DIR)/fails
+	if python3 flow/check_views.py $(foreach c,ss tt ss,$(HANDOFF_DIR)/nampa_pbc_$(c).lib) > $(HANDOFF_DIR)/fails/check_views.log 2>&1; then \
+	  echo "the view check passed a fast view with the slow delays"; exit 1; fi
+	grep "^VIEWS FAIL" $(HANDOFF_DIR)/fails/check_views.log
 
 # Picture of the ECO's layout
 eco-picture: $(KIT_DIR)/final/nampa_pbc.def
