@@ -16,8 +16,9 @@ include tools/checks.mk
 NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(SYNTH_SDC)
 SIGNOFF_CONFIG ?= signoff/nampa_pbc.toml
-# Extra options for the two whole sign-off runs of make signoff, such as
-# SIGNOFF_FLAGS='--release --record' for a release
+# Extra options for the two whole sign-off runs of make signoff: --release for
+# the release bars, or --record to write the figures to runs/signoff.csv (the
+# command takes one or the other, since a release compares with the record)
 SIGNOFF_FLAGS ?=
 
 export FLOW_DIR := $(CURDIR)/flow
