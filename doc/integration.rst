@@ -77,6 +77,13 @@ and ``hclk`` about 124 ps at SS (sign-off of the frozen layout, full6). The
 ECO's ``core_clk`` latency at SS is 390 ps (eco). The Liberty views carry
 these as the clock's latency to the port registers.
 
+Inside the block the worst hold slack after the ECO is 9.0 ps at FF and
+11.7 ps at SS (eco). The Liberty views carry only the ports' arcs, so a flat
+timing run of the top level, which reads the block's netlist and SPEF with the
+top's own clock arrival and on-chip variation, judges those internal paths
+again and can find less margin than the block's own sign-off; hold inside the
+block has not been timed flat with a top level.
+
 Resets
 ======
 
