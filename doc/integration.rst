@@ -146,8 +146,9 @@ its grid to them. The block's signals use M2 to M7.
 The block holds 19 SRAM macros of the PDK. They come as abstracts with a
 typical timing view only, and no layout. The GDS carries them as empty cells,
 and every timing and power figure that rests on them is an estimate. Sign-off
-gives each macro the power below, and the hand-off's ``macro_power.csv``
-lists each instance with its figure.
+adds the fixed power below to each macro's Liberty power (195.1 mW for the 19
+macros in all, run eco), and the hand-off's ``macro_power.csv`` gives both
+parts for each instance.
 
 .. list-table::
    :header-rows: 1

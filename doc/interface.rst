@@ -1,6 +1,6 @@
-===================
-Nampa-PBC interface
-===================
+=================================
+Nampa-PBC interface specification
+=================================
 
 The compactor takes blocks of up to 64 vertices and 128 triangles on two input
 streams and writes 16 tile records for each block to the parameter-buffer

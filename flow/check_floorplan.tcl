@@ -159,7 +159,7 @@ foreach net [$block getNets] {
 result keep-out-metal [expr {$low_shapes == 0 && $low_wires == 0}] "$low_shapes supply shapes and $low_wires signal shapes on M1 to M4 inside ($wired nets routed)"
 
 # Check utilization
-# Cells and macros over the core less the keep-out, taps, fill and decaps left out.
+# Cells and macros over the die less the keep-out, taps, fill and decaps left out.
 # The outline is sized to 52 % on the scan netlist, and rounding it to sites and rows moves that by under 0.5 points.
 # Repair in placement may then grow the cell area by up to 10 %, about 2.5 points here, where cells are under half of the sum.
 set cell_area 0.0

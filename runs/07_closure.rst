@@ -181,7 +181,7 @@ at the earliest. The clocking table gives full5's latency (383 ps at SS),
 skew (25.1 ps) and port skew (14.7 ps), and run N's hold cells (1,659 at the
 clock tree stage, 458 of them on scan inputs, and 458 in the ECO). The outline
 section gives run N's routed utilization (54.1 %), and the README's cell row
-the first synthesis at 8 lanes (88,289 cells), which set the planned size.
+the first synthesis at 8 lanes (88,289 cells), within the planned size.
 
 Clock gating
 ------------
@@ -418,7 +418,8 @@ critical. ``gen_frame[3].u_vertex_ram.u_macro/wd_in[59]`` falls from 106.0 to
 7 with a slow slew. Hold hardly moves, since the scan hops have almost no wire
 and the clock latency grows by about the same 3 to 4 ps on both sides. Extracting the
 routed database again with the updated rules, as the kit-update record does,
-gave the same worst slacks (69.1 ps setup at SS, 8.6 ps hold at FF). About
+gave the same setup slack (69.1 ps at SS) and 8.6 ps of hold at FF, 0.1 ps
+under the estimate above. About
 69 ps of setup and 8.6 ps of hold are left for the ECO's cell changes. Not
 estimated here: the TT corner, the shift mode, the slew and capacitance limits,
 and the cost of replacing the banned cells, which the ECO's own runs give.

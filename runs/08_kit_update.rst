@@ -3,7 +3,7 @@ Kit-update ECO
 
 The kit update bans every xp33-drive cell at every Vt and the AOI333 and OAI333
 cells, and raises wire capacitance by 12 % on M1 to M3 and 8 % on M4 to M7.
-This record gives its impact on the frozen layout (run N, signed off as
+This record gives its impact on the frozen layout (run N, run through sign-off as
 ``full6``) and the ECO that brings the layout under it. The plan's section Kit
 update describes the derived views and the ECO's stages.
 
@@ -13,7 +13,7 @@ Impact before any change
 ``make kit-impact`` extracts run N's routed database with the stock and with
 the updated rules, in the way the sign-off command does, and times each mode
 and corner in a session of its own. With the stock rules its SPEF equals the
-sign-off's and its slacks equal full6's.
+sign-off's and its slacks equal full6's within 0.1 ps.
 
 .. list-table::
    :header-rows: 1

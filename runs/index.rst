@@ -3,10 +3,10 @@ Runs
 
 Each run below decided something. Its record gives the cause, the change and the
 report lines. Setup is at SS and hold at FF, on global-route parasitics up to
-run I and on extracted parasitics for run J. Cell area and utilization are at
-placement, except for run J, where they are taken from the routed database
-(fill and taps left out). Utilization counts cells and macros over the core less
-the keep-out.
+run I and on extracted parasitics from run J on. Cell area and utilization are
+at placement, except for runs J, L and N, where they are taken from the routed
+database (fill and taps left out). Utilization counts cells and macros over the
+die less the keep-out, as the floorplan check does.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ recorded in ``05_signoff.rst``. Run M halves the pitch of the upper straps for
 IR drop, and run N adds the hold ECO on the routed design
 (``06_grid.rst``); for run M the area and utilization are at placement, for
 run N on the final database. Run K rebuilt run J from its scripts, with only comments changed, and
-wrote the same DEF. Run N's layout was signed off twice, as ``full4`` and, after
+wrote the same DEF. Run N's layout went through sign-off twice, as ``full4`` and, after
 assertions were added to the RTL that leave the netlist unchanged, as
 ``full5`` (``06_grid.rst``).
 
