@@ -73,8 +73,10 @@ clock, at 400 MHz. The two clocks are asynchronous, and every crossing between
 them is inside the block, so you need no phase relation between them. In the
 ``shift`` mode both run at 100 MHz from their own ports. The block's own trees
 give ``core_clk`` an insertion delay of about 383 ps at SS and 229 ps at FF,
-and ``hclk`` about 124 ps at SS (sign-off of the frozen layout, full6). The
-ECO's ``core_clk`` latency at SS is 390 ps (eco). The Liberty views carry
+and ``hclk`` about 124 ps at SS (sign-off of the frozen layout, full6, and its
+release run rel1-full). The ECO's ``core_clk`` latency is 390 ps at SS and
+232 ps at FF, and ``hclk``'s 125 ps at SS (eco and rel1-eco; every corner in
+``runs/09_release.rst``). The Liberty views carry
 these as the clock's latency to the port registers.
 
 Inside the block the worst hold slack after the ECO is 9.0 ps at FF and

@@ -221,3 +221,7 @@ the kit update, and the full sign-off ``full6``.
 ``08_kit_update.rst`` records the kit update: its impact on run N's routed
 database, the ECO that replaces every banned instance on that database, its
 own checks and its sign-off ``eco``.
+
+``09_release.rst`` records release 1.0: ``make signoff`` from a clean clone of
+commit 9ea66c2 rebuilt the same databases and views, and both configurations'
+release runs (``rel1-full``, ``rel1-eco``) failed on the mutant bar alone.
