@@ -202,3 +202,14 @@ What the release leaves open
   before they decide survivors 10, 14 and 20 on a design of this size, and
   the project's own proofs stand in for them.
 * The weaknesses that the README lists under Status.
+
+CI
+--
+
+``HOME= .ci/run`` passed in a fresh clone of commit 64a4b05 in 1,114 s
+(18.6 min), while the ECO's sign-off ``eco_open`` shared the machine. It ends
+with the early sign-off on the placed design (``SIGNOFF PARTIAL``, 5 passed),
+after the lock, design, bench, coverage and mutant checks (``SIGNOFF
+PARTIAL``, 4 passed, ``mutants`` open as listed), the layout through placement with its failing
+cases, the scan and reset simulations with theirs, and the equivalence of the
+placed netlist.
