@@ -203,6 +203,24 @@ What the release leaves open
   the project's own proofs stand in for them.
 * The weaknesses that the README lists under Status.
 
+ECO under the normal bars
+-------------------------
+
+The ECO's first sign-off ``eco`` failed on the mutant bar only because
+``signoff/pending`` then had no row under its name. With the row,
+``signoff run signoff/nampa_pbc_eco.toml -j 8 --out build/signoff/eco_open``
+ran once at commit 64a4b05 on the same ECO database (the main build, whose
+DEF equals the clean rebuild's) and took 72 minutes::
+
+    PASS  frozen       8 of 8 items passed, 740 s
+    OPEN  mutants      1 of 2 items passed, 1201 s
+    PASS  slack        36 of 36 items passed, 1877 s
+    PASS  routing      6 of 6 items passed, 4304 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN nampa_pbc_eco (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals ``eco``'s but the RTL simulation's run time.
+
 CI
 --
 
