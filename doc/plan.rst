@@ -707,13 +707,28 @@ its own.
 Clock gating
 ------------
 
-Two thirds of the flops take their clock through one of the 43 gates, nearly
-all of them in the lanes. A flop counts as gated when its clock pin traces back
-through clock buffers to a gate's output. ``flow/gating_share.py`` makes the
-count from a netlist and the kit's Liberty files, and it stops on any clock
-that it cannot trace to a gate or a clock port.
+In release 1.1 every register group of seven flops or more that holds its
+value under an enable takes its clock from a gate of its own, and so does every
+group that can load only when its data is valid. A smaller group shares the
+gate of a larger group with the same enable or keeps its hold multiplexer. The
+gates are ``pbc_clock_gate`` instances in the unit's RTL, next to the registers
+that they serve, and synthesis still infers none. The plan adds 108 gates to
+the 43 of release 1.0 and puts 24,822 of the 25,182 flops, or 98.6 %, behind a
+gate. Nearly every newly gated flop that holds under an enable loses its hold
+multiplexer.
 
-.. list-table:: Flops behind a clock gate, routed netlist of run N
+A flop counts as gated when its clock pin traces back through clock buffers to
+a gate's output. ``flow/gating_share.py`` makes the count from a netlist and
+the kit's Liberty files, and it stops on any clock that it cannot trace to a
+gate or a clock port. A group whose gate opens on a wider condition than its
+own load keeps that condition as a multiplexer inside the gated block, and it
+still counts as gated. Note that the share counts flops behind a gate, not how
+often each gate is closed.
+
+In release 1.0 two thirds of the flops take their clock through one of the 43
+gates, nearly all of them in the lanes.
+
+.. list-table:: Flops behind a clock gate in release 1.0, routed netlist of run N
    :header-rows: 1
 
    * - Unit
@@ -769,34 +784,1070 @@ that it cannot trace to a gate or a clock port.
      - 16,564
      - 65.8
 
-The ungated flops fall into these groups:
+Release 1.0 left 7,388 flops that hold under an RTL enable and 1,267 flops that
+load every cycle on the free clock. Release 1.1 gates them under this plan.
 
-* Synchronizers (14 flops) must sample every edge.
-* Valid flags and one-cycle pulses that form a gate's own enable (58 flops,
-  such as each lane's ``l0_valid``, ``entry_valid`` and ``lane_credit``, the
-  union unit's ``quadrant_enable`` and the gather's ``capture``) must clear
-  themselves, so they stay on the free clock.
-* Registers with no enable in the RTL load every cycle: the union unit's mask
-  stage and keep-write stage (233 flops), the gather's vertex frame port
-  (304), the crossing's event counters (128) and the register file's data
-  phase (36).
-* The arbiter's output register and skid (566 flops) load whenever the writer
-  is ready or the output is empty, which is nearly every cycle.
-* The rest, 7,388 flops, hold their value under an RTL enable and were not
-  given a gate. The largest groups are the frame allocator's block
-  descriptors (1,648), the arbiter's bypass, index-hold and stage registers
-  (1,900), the gather's slots and beat pipeline (1,306), and the ingress,
-  prefix-sum, broadcast and union registers (1,760). The enable counts come
-  from the enable marks that synthesis leaves in the register names.
+Smallest gated group
+~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen with the last group ungated. The workload's power report
-(full5) gives 17.4 mW to sequential cells and 8.9 mW to the clock network, of
-225.6 mW in all, of which the macros take 195.1 mW. Gating those 7,388 flops
-would save part of their clock-pin power, a few milliwatts at most, and it
-would change the RTL and rebuild the layout under the frozen outline. No
-report gives a reason for that change, so the group stays ungated and is
-listed as a weakness. Note that the share counts flops behind a gate, not how
-often each gate is closed.
+A gate pays for itself when the clock pins that it takes off the free tree
+outweigh its own clock pin and the multiplexers that it removes outweigh its
+area.
+
+.. list-table:: Size of the smallest group with a gate of its own
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``ICGx2`` area
+     - 0.277 um2
+   * - Hold multiplexer area
+     - 0.087 um2
+   * - ``ICGx2`` clock pin
+     - 2.13 fF
+   * - Flop clock pin
+     - 0.46 fF
+   * - Gate area in hold multiplexers
+     - 3.2
+   * - Gate clock pin in flop clock pins
+     - 4.6
+   * - Group at which a gate breaks even
+     - about 5 flops
+   * - Smallest group with a gate of its own
+     - 7 flops
+
+The two extra flops leave room for the gate's own enable logic. The
+broadcast's ``tram_addr`` therefore takes one gate per frame (7 flops each),
+while the gather's ``vram_addr`` (6 flops per frame) shares one gate across
+all eight frames.
+
+Enables
+~~~~~~~
+
+Each enable is formed from registers (a register output, or one gate level of
+register outputs) or from early logic, whose inputs are all registers. No
+enable takes a term from macro read data. Where an input port enters an
+enable, it enters the last logic level, and the unit tables name the port. An
+enable may read the current value of the registers that its gate serves, but
+never their next value. Inside a gated block the D assignment is written
+without the old ``if``, because synthesis would otherwise keep the
+multiplexer.
+
+The slack of a new enable was estimated on the release 1.0 routed database at
+SS. The estimate is the measured arrival of today's hold-multiplexer select
+net, or of the cell at the root of the enable, plus about 20 to 30 ps for each
+level that the plan adds. The select nets were read ahead of their fanout
+buffers, because an ``ENA`` pin is a single load. An enable that has no net in
+release 1.0 is counted at about 30 ps per level from a register output at
+about 510 ps. The figures are good to about 50 ps, because synthesis will
+restructure the enable logic once the multiplexers go.
+
+.. list-table:: Timing basis of the enable estimates, release 1.0 at SS
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Clock arrival at the core flops, mean
+     - 410 ps
+   * - Clock arrival at the existing core gates' ``CLK`` pins
+     - 248 to 333 ps
+   * - Lead of a gate's clock over its flops
+     - about 80 to 155 ps
+   * - ``ICG`` setup
+     - 55 to 61 ps
+   * - Required time at ``ENA``, gate placed like the lanes' gates
+     - about 1,125 ps
+   * - Required time at ``ENA``, ``hclk`` gates
+     - 2,423 to 2,443 ps
+
+A gate placed only 80 ps ahead of its flops gains about 75 ps over the figures
+in the unit tables.
+
+A synchronous reset does not act on a flop whose gate is closed. Every gated
+group with a synchronous reset therefore has ``| ~rst_n`` in its enable
+(``| ~hresetn`` in ``hclk``), as the lanes' gates have. The crossing's held
+sender data is the exception. ``config_*_held`` (``hclk``) and ``snapshot_*``
+(``core_clk``) have no reset on purpose, and their gates open on the load
+condition alone, so that a reset on the sending side never changes data that
+the other side may be capturing.
+
+An enable whose estimate is under 150 ps is replaced by a superset formed from
+registers. Where the superset would change a value that the unit reads, the
+exact condition stays as a hold multiplexer inside the gated block. Three
+gates of the prefix-sum unit fall under this rule, because their exact
+enables come from the ``walk_left`` adders.
+
+.. list-table:: Enables replaced by a superset
+   :header-rows: 1
+
+   * - Gate
+     - Exact enable
+     - Estimate (ps)
+     - Enable in release 1.1
+     - Inside the gate
+   * - ``u_issue_gate``
+     - ``start_issue = pass_valid & (~issue_open | move)``
+     - 45 to 100
+     - ``pass_valid & (~issue_open | (issue_pending == '0))``
+     - ``if (start_issue)`` kept
+   * - ``u_pending_gate``
+     - ``start_issue | issue_now``
+     - 40 to 80
+     - ``pass_valid | issue_open``
+     - load conditions kept
+   * - ``u_tables_gate``
+     - ``move = walked & ~tables_valid``
+     - 55 to 105
+     - ``~tables_valid``
+     - nothing
+
+The issue superset holds because ``move`` implies ``issue_open`` and no
+pending tile. The ``tables_*`` registers are read only while ``tables_valid``
+is set, and they load on ``move``, which sets it, so the gate then holds them.
+
+The arbiter's output gate ``u_out_gate`` takes the exact enable, with
+``pb_ready`` entering the last logic level, as in ``(pb_ready & busy) |
+(~out_valid & busy)`` with ``busy = spare_valid | push``. Its estimate is about
+160 ps, against 105.6 ps from ``pb_ready`` to the ``pb_data`` D pins in release
+1.0, because the 48-load select tree and its 55 ps hold buffer go. The gate
+must be placed next to the ``pb_ready`` input buffer and the skid. Hold at
+``ENA`` is easier than at the flops, because the gate's clock arrives earlier,
+so the hold buffer is not put back. If the placed design misses, the enable
+falls back to ``spare_valid | push`` from registers (about 320 ps), and the
+``out_load`` multiplexer stays inside the gate, which leaves the ``pb_ready``
+path as in release 1.0.
+
+Gates by unit
+~~~~~~~~~~~~~
+
+The slack figures are estimates at the ``ENA`` pin, at SS, in ps. Gates marked
+as kept exist in release 1.0, and their figures are measured. An index in a
+gate name stands for one gate per value.
+
+.. list-table:: ``u_ingress``
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Source
+     - Slack
+   * - ``u_vertex_gate``
+     - ``vw_frame`` (3), ``vw_addr`` (6), ``vw_data`` (256)
+     - 265
+     - ``vertex_take = vin_valid & vin_ready``
+     - port ``vin_valid``
+     - 255
+   * - ``u_triangle_gate``
+     - ``tw_frame`` (3), ``tw_addr`` (7), ``tw_data`` (64)
+     - 74
+     - ``triangle_take = tin_valid & tin_ready``
+     - port ``tin_valid``
+     - 245
+   * - ``gen_queue[i].u_entry_gate`` (i = 0 to 3)
+     - ``queue[i]`` (27 each)
+     - 108
+     - ``triangle_keep & (queue_write == i)``
+     - port ``tin_valid``
+     - 200
+   * - ``u_start_gate``
+     - ``frame`` (3), ``block_base_load``, ``block_base`` (27)
+     - 31
+     - ``block_start = ~started & (vertex_take | triangle_take)``
+     - ports ``vin_valid``, ``tin_valid``
+     - 160
+   * - ``u_block_gate``
+     - ``started``, ``vertex_done``, ``triangle_done``, ``vertex_count`` (7),
+       ``triangle_count`` (8), ``block_tag``
+     - 19
+     - ``vertex_take | triangle_take | block_complete | ~rst_n``
+     - ports ``vin_valid``, ``tin_valid``
+     - 220
+   * - ``u_end_gate``
+     - ``end_tag``, ``end_frame`` (3), ``end_vertex_count`` (7),
+       ``end_triangle_count`` (8), ``end_base_load``, ``end_base`` (27)
+     - 47
+     - ``block_complete``
+     - early logic
+     - 270
+
+.. list-table:: ``u_union``
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Source
+     - Slack
+   * - ``gen_quadrant[q].u_gate`` (q = 0 to 3), kept
+     - ``gen_quadrant[q].mask`` (16 x 16 each)
+     - 1,024
+     - ``quadrant_enable[q]``
+     - registers
+     - 634 to 673
+   * - ``u_stage_gate``
+     - ``quadrant_vertex`` (4 x 16), ``quadrant_hit`` (4 x 16), ``s2_hit``
+       (16), ``s2_top`` (6)
+     - 150
+     - ``s1_valid``
+     - registers
+     - 600
+   * - ``u_triangle_gate``
+     - ``s1_triangle`` (26)
+     - 26
+     - ``tri_take = tri_valid & tri_ready``
+     - early logic
+     - 300
+   * - ``u_count_gate``
+     - ``tile_count`` (16 x 8), ``any_kept``, ``top_index`` (6)
+     - 135
+     - ``start_copy | s2_valid``, with the ``top_index`` condition kept inside
+     - early logic
+     - 280 to 400
+   * - ``u_done_gate``
+     - ``done_tile_triangles`` (16 x 8), ``done_group_count`` (4)
+     - 132
+     - ``start_copy``
+     - early logic
+     - 375 to 455
+   * - ``u_end_gate``
+     - ``done_frame`` (3), ``done_vertex_count`` (7), ``done_triangle_count``
+       (8), ``done_base_load``, ``done_base`` (27)
+     - 46
+     - ``end_take``
+     - early logic
+     - 190 to 205
+   * - ``u_copy_gate``
+     - ``copy_tile`` (4), ``sum_last``, ``keep_waddr`` (7), ``keep_wdata``
+       (64), ``sum_vertices`` (7), ``sum_index_beats`` (4)
+     - 87
+     - ``start_copy | (state == COPY)``
+     - early logic
+     - 400 to 450
+   * - ``u_record_gate``
+     - ``done_record_beats`` (11)
+     - 11
+     - ``start_copy | keep_we``
+     - early logic
+     - 320
+
+.. list-table:: ``u_frame_alloc``
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Source
+     - Slack
+   * - ``gen_desc[f].u_desc_gate`` (f = 0 to 7)
+     - ``desc[f]``, 206 each (``block_number`` 32, ``base_addr`` 27,
+       ``vertex_count`` 7, ``triangle_count`` 8, ``group_count`` 4,
+       ``tile_triangles`` 128)
+     - 1,648
+     - ``done_valid & (done_frame == f)``
+     - registers (``u_union``)
+     - 450
+   * - ``u_number_gate``
+     - ``block_number`` (32), ``next_base`` (27)
+     - 59
+     - ``done_valid | ~rst_n``
+     - registers
+     - 230 to 300
+   * - ``u_parts_gate``
+     - ``parts_left[f]`` (8 x 6), ``alloc_frame`` (3)
+     - 51
+     - ``alloc_take | gather_tile_done | lanes_tiles_done | ~rst_n``
+     - registers (``u_ingress``, ``u_gather``, ``u_broadcast``)
+     - 230 to 300
+
+.. list-table:: ``u_prefix_sum``
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Source
+     - Slack
+   * - ``u_issue_gate``
+     - ``issue_frame`` (3), ``issue_triangles`` (8), ``issue_vertices`` (7),
+       ``issue_pass``, ``issue_bank``, ``issue_groups`` (4),
+       ``issue_last_pass``
+     - 25
+     - ``pass_valid & (~issue_open | (issue_pending == '0))``
+     - registers (``u_frame_alloc``)
+     - about 450
+   * - ``u_pending_gate``
+     - ``issue_pending`` (16), ``index_beat_sum`` (8), ``block_has_job``
+     - 25
+     - ``pass_valid | issue_open``
+     - registers (``u_frame_alloc``)
+     - about 500
+   * - ``u_keep_read_gate``
+     - ``sum_raddr`` (7), ``read_job`` (36)
+     - 43
+     - ``issue_now``
+     - early logic
+     - 165 to 220
+   * - ``u_data_gate``
+     - ``data_job`` (36)
+     - 36
+     - ``sum_read``
+     - registers
+     - 600
+   * - ``gen_queue[i].u_queue_gate`` (i = 0 to 2)
+     - ``queue_word[i]`` (64), ``queue_job[i]`` (36)
+     - 300
+     - ``walk_pop | (data_valid & count_after_pop == i)``, without
+       ``walk_pop`` for entry 2
+     - early logic
+     - 170 to 280
+   * - ``u_walk_gate``
+     - ``group`` (3), ``base`` (7)
+     - 10
+     - ``walk | ~rst_n``
+     - early logic
+     - 230 to 300
+   * - ``u_fill_gate``
+     - ``fill_lane`` (3), ``fill_bank``, ``fill_group`` (3), ``fill_entries``
+       (48)
+     - 55
+     - ``walk``
+     - early logic
+     - 300 to 345
+   * - ``u_finished_gate``
+     - ``finished_lane`` (3), ``finished_bank``, ``finished_address`` (27),
+       ``finished_first_of_block``, ``finished_vertices`` (7)
+     - 39
+     - ``walk_pop``
+     - early logic
+     - 315
+   * - ``u_address_gate``
+     - ``config_lane`` (3), ``config_bank``, ``config_address`` (27),
+       ``vertex_sum`` (11)
+     - 42
+     - ``finished_valid``
+     - registers
+     - 535 to 600
+   * - ``u_tables_gate``
+     - ``tables_frame`` (3), ``tables_triangles`` (8), ``tables_vertices``
+       (7), ``tables_pass``, ``tables_bank``
+     - 20
+     - ``~tables_valid``
+     - registers
+     - 600
+
+.. list-table:: ``u_broadcast``
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Source
+     - Slack
+   * - ``gen_queue[i].u_entry_gate`` (i = 0 to 3)
+     - ``queue[i]`` (41 each)
+     - 164
+     - ``pop ? (i + 1 < queue_count | push & i + 1 == queue_count) : push &
+       i == queue_count``, with the shift or load select kept
+     - early logic
+     - 285
+   * - ``u_record_gate``
+     - ``rec_triangle`` (26), ``rec_first``, ``rec_last``, ``rec_bank``,
+       ``rec_pass``, ``tables_release_bank``
+     - 31
+     - ``pop``
+     - early logic
+     - 345
+   * - ``u_count_gate``
+     - ``lane_count[l]`` (8 x 4)
+     - 32
+     - ``pop | ~rst_n``
+     - early logic
+     - 230 to 300
+   * - ``gen_tram[f].u_addr_gate`` (f = 0 to 7)
+     - ``tram_addr[f]`` (7 each)
+     - 56
+     - ``(tw_valid & tw_frame == f) | (read_now & issue.frame == f)``
+     - early logic
+     - 225
+   * - ``u_wdata_gate``
+     - ``tram_wdata`` (64)
+     - 64
+     - ``tw_valid``
+     - registers (``u_ingress``)
+     - 590
+   * - ``u_read_gate``
+     - ``read_index`` (8), ``read_info`` (15)
+     - 23
+     - ``read_now``
+     - early logic
+     - 430
+   * - ``u_data_gate``
+     - ``data_info`` (15)
+     - 15
+     - ``read_valid``
+     - registers
+     - 600
+   * - ``u_pass_gate``
+     - ``pass_frame`` (3), ``pass_triangles`` (8), ``pass_vertices`` (7),
+       ``pass_index``, ``pass_bank``
+     - 20
+     - ``tables_take``
+     - early logic
+     - 440
+   * - ``u_done_gate``
+     - ``lane_done_count[l]`` (8 x 3), ``done_count`` (3), ``done_queue[i]``
+       (4 x 3), ``lanes_done_frame`` (3)
+     - 42
+     - ``(lane_done != 0) | done_push | pass_complete | ~rst_n``, with the
+       ``done_queue`` and ``lanes_done_frame`` loads kept
+     - early logic
+     - 230 to 300
+
+.. list-table:: ``u_gather``
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Source
+     - Slack
+   * - ``gen_pair[p].u_read_gate`` (p = 0 to 3), kept
+     - ``pair_data[p]`` (256 each)
+     - 1,024
+     - ``capture[p]``
+     - registers
+     - 537 to 592
+   * - ``u_fetch_gate``
+     - ``fetch_base`` (27), ``fetch_number`` (32), ``fetch_vertices`` (7)
+     - 66
+     - ``fetch_grant & (fetch_tile == 0)``
+     - early logic (``u_frame_alloc``, ``u_prefix_sum``)
+     - 230 to 300
+   * - ``gen_slot[s].u_slot_gate`` (s = 0 to 3)
+     - ``slot_frame[s]`` (3), ``slot_tile[s]`` (4), ``slot_triangles[s]`` (8)
+     - 60
+     - ``fetch_grant & (slot_alloc == s)``
+     - early logic (``u_frame_alloc``, ``u_prefix_sum``)
+     - 160 to 260
+   * - ``gen_slot[s].u_keep_gate`` (s = 0 to 3)
+     - ``slot_keep[s]`` (64 each)
+     - 256
+     - ``gk_rdata_valid & (slot_fill == s)``
+     - registers (``u_prefix_sum``)
+     - 460 to 560
+   * - ``u_next_gate``
+     - ``next_keep`` (64), ``next_frame`` (3), ``next_tile`` (4),
+       ``next_triangles`` (8), ``next_vertices`` (7), ``next_index_beats`` (4)
+     - 90
+     - ``next_load``
+     - early logic
+     - 360 to 430
+   * - ``u_issue_gate``
+     - ``mask`` (64), ``remaining`` (7), ``vertex_addr`` (27),
+       ``gather_tile_frame`` (3), ``issue_beat`` fields (88), ``issue_slot``
+       (6), ``issue_limit`` (7)
+     - 202
+     - ``issue = header_go | vertex_go``
+     - early logic
+     - 390 to 460
+   * - ``u_record_gate``
+     - ``frame`` (3), ``next_record`` (27)
+     - 30
+     - ``header_go``
+     - early logic
+     - 460 to 540
+   * - ``u_block_gate``
+     - ``block_number`` (32), ``vertex_limit`` (7)
+     - 39
+     - ``header_go & tile_first``
+     - early logic
+     - 340 to 460
+   * - ``u_access_gate``
+     - ``access_beat`` fields (88)
+     - 88
+     - ``issue_beat.valid``
+     - registers
+     - 540 to 600
+   * - ``u_data_gate``
+     - ``data_beat`` fields (87), ``capture_odd[p]`` (4 x 1)
+     - 91
+     - ``access_beat.valid``
+     - registers
+     - 540 to 600
+   * - ``u_pair_gate``
+     - ``pair_start``, ``pair_addr`` (27), ``pair_fields`` (55),
+       ``pair_take_header``, ``pair_odd`` (2), ``pair_take_row`` (2)
+     - 88
+     - ``data_beat.valid``
+     - registers
+     - 540 to 600
+   * - ``u_output_gate``
+     - ``fifo_in_start``, ``fifo_in_addr`` (27), ``fifo_in_data`` (256)
+     - 284
+     - ``pair_valid``
+     - registers
+     - 540 to 600
+   * - ``u_write_gate``
+     - ``vram_wdata`` (256)
+     - 256
+     - ``vw_valid``
+     - registers (``u_ingress``)
+     - 530 to 600
+   * - ``u_address_gate``
+     - ``vram_addr[f]`` (8 x 6)
+     - 48
+     - ``vw_valid | issue_beat.valid``
+     - registers
+     - 510 to 580
+
+.. list-table:: ``u_arbiter``
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Source
+     - Slack
+   * - ``u_stage_gate``
+     - ``stage_row`` (6), ``stage_data`` (256)
+     - 262
+     - ``stage_load``
+     - early logic
+     - 300
+   * - ``u_entry_gate``
+     - ``entry_start`` (128)
+     - 128
+     - ``to_macro``, with the per-bit write decode kept inside
+     - early logic
+     - 375
+   * - ``gen_bypass[b].u_bypass_gate`` (b = 0, 1)
+     - ``bypass_data[b]`` (256), ``bypass_start[b]``, ``bypass_sequence[b]``
+       (8)
+     - 530
+     - ``to_bypass & (bypass_write == b)``
+     - early logic
+     - 405 to 425
+   * - ``gen_run[s].u_run_gate`` (s = 0 to 15)
+     - ``run_base[s]`` (27 each)
+     - 432
+     - ``fifo_in_valid & fifo_in_start & (run_write == s)``
+     - early logic (``u_gather``)
+     - 400
+   * - ``u_head_gate``
+     - ``next_addr`` (27)
+     - 27
+     - ``head_pop = push & grant[0]``
+     - early logic
+     - 350
+   * - ``gen_hold[i].u_hold_gate`` (i = 0, 1)
+     - ``hold_addr[i]`` (27), ``hold_data[i]`` (256)
+     - 566
+     - ``idx_valid[i] & ~hold_valid[i]``
+     - registers (lanes 3 and 7)
+     - 540 to 560
+   * - ``u_out_gate``
+     - ``pb_addr`` (27), ``pb_data`` (256)
+     - 283
+     - ``(pb_ready | ~out_valid) & (spare_valid | push)``
+     - port ``pb_ready``
+     - 160
+   * - ``u_spare_gate``
+     - ``spare_addr`` (27), ``spare_data`` (256)
+     - 283
+     - ``push``
+     - early logic
+     - 350
+
+.. list-table:: ``u_cdc``
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Source
+     - Slack
+   * - ``u_snapshot_gate``, kept
+     - ``snapshot_idle``, ``snapshot_enabled``, ``snapshot_frames`` (4),
+       ``snapshot_need``, ``snapshot_blocks``, ``snapshot_tiles``,
+       ``snapshot_beats``, ``snapshot_errors`` (32 each)
+     - 135
+     - ``status_load``
+     - registers
+     - 433
+   * - ``u_status_gate`` (``hclk``), kept
+     - ``st_idle``, ``st_enabled``, ``st_frames`` (4), ``st_need``,
+       ``st_blocks``, ``st_tiles``, ``st_beats``, ``st_errors`` (32 each)
+     - 135
+     - ``status_capture | ~hresetn``
+     - registers, port ``hresetn``
+     - 866
+   * - ``u_held_gate`` (``hclk``)
+     - ``config_enable_held``, ``config_base_held`` (27),
+       ``config_restart_held``
+     - 29
+     - ``config_load``
+     - registers (``u_regs``)
+     - 2,090
+   * - ``u_capture_gate``
+     - ``enable``, ``cfg_out_base`` (27), ``configured``
+     - 29
+     - ``config_capture | ~rst_n``
+     - early logic
+     - 200 to 275
+   * - ``u_block_count_gate``
+     - ``block_count`` (32)
+     - 32
+     - ``blk_inc | ~rst_n``
+     - registers (``u_frame_alloc``)
+     - 230 to 300
+   * - ``u_tile_count_gate``
+     - ``tile_count`` (32)
+     - 32
+     - ``tile_inc | ~rst_n``
+     - registers (``u_gather``)
+     - 230 to 300
+   * - ``u_beat_count_gate``
+     - ``beat_count`` (32)
+     - 32
+     - ``beat_inc | ~rst_n``
+     - registers (``u_arbiter``)
+     - 230 to 300
+   * - ``u_error_count_gate``
+     - ``error_count`` (32)
+     - 32
+     - ``(err_inc != 0) | ~rst_n``
+     - early logic (``u_ingress``, ``u_broadcast``)
+     - 230 to 300
+
+.. list-table:: ``u_regs`` (``hclk``)
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Source
+     - Slack
+   * - ``u_config_gate``, kept
+     - ``cfg_ctrl_enable``, ``cfg_out_base_h`` (27)
+     - 28
+     - ``config_write | ~hresetn``
+     - registers, port ``hresetn``
+     - 902
+   * - ``u_rdata_gate``
+     - ``hrdata`` (32)
+     - 32
+     - ``okay_read | read_phase | ~hresetn``
+     - ports ``hsel``, ``hready``, ``htrans``, ``haddr``, ``hsize``,
+       ``hwrite``, ``hresetn``
+     - 810 to 830
+
+``read_phase`` is a new flop on the free clock (``read_phase <= okay_read``,
+reset to 0). It opens ``u_rdata_gate`` in the cycle after a read, in which
+``hrdata`` must return to 0.
+
+The lanes keep their four gates each (``u_lane_gate``, a ``u_bank_gate`` for
+each of the two remap-table banks and ``u_buffer_gate``), which serve 14,218 of
+their 14,268 flops, and get no new gate.
+
+Flops on the free clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flops that stay on the free clock are synchronizers, flags and pulses that
+must clear themselves (most of them form a gate's enable), registers that must
+load every cycle, counters in increment form, small groups that keep their
+multiplexer and per-bit enables. A counter in increment form (``x + inc``)
+with no hold multiplexer stays on the free clock when it would need a gate of
+its own, because there is no multiplexer to remove and the gain is one or two
+clock pins. A counter that changes under the enable of a gated group shares
+that group's gate, and the crossing's 32-bit event counters take a gate each.
+
+.. list-table:: Flops on the free clock in release 1.1
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flops
+     - Reason
+   * - ``u_ingress``
+     - ``alloc_take``, ``vw_valid``, ``tw_valid``, ``end_full``,
+       ``drop_vertex``, ``drop_triangle``
+     - 6
+     - flags and pulses, four of which form gate enables
+   * -
+     - ``vertex_ready``, ``triangle_ready``
+     - 2
+     - drive ``vin_ready`` and ``tin_ready``, load every cycle
+   * -
+     - ``queue_write`` (2), ``queue_read`` (2), ``queue_count`` (3)
+     - 7
+     - counters
+   * -
+     - ``base_pending``
+     - 1
+     - under 7 flops, keeps its multiplexer
+   * - ``u_union``
+     - ``s1_valid``, ``s2_valid``, ``keep_we``, ``done_valid``,
+       ``quadrant_enable`` (4), ``quadrant_shift`` (4)
+     - 12
+     - flags that form gate enables or must clear themselves
+   * -
+     - ``state`` (2), ``clearing``
+     - 3
+     - under 7 flops, keep their multiplexers
+   * - ``u_frame_alloc``
+     - ``pass_pending`` (8), ``gather_pending`` (8)
+     - 16
+     - per-bit set and clear, each bit with its own enable
+   * -
+     - ``release_frame`` (3), ``pass_frame`` (3), ``gather_frame`` (3),
+       ``frames_in_use`` (4)
+     - 13
+     - counters
+   * -
+     - ``alloc_valid``, ``block_released``
+     - 2
+     - flag and pulse
+   * - ``u_prefix_sum``
+     - ``issue_open``, ``sum_read``, ``data_valid``, ``gk_rdata_valid``,
+       ``read_permit``, ``data_permit``, ``fill_valid``, ``finished_valid``,
+       ``config_valid``, ``tables_valid``
+     - 10
+     - flags, most of which form gate enables here, in the gather or in the
+       lanes
+   * -
+     - ``queue_count`` (2), ``queue_permit`` (3), ``bank_passes`` (2 x 3)
+     - 11
+     - counters
+   * -
+     - ``block_pass``, ``next_bank``
+     - 2
+     - under 7 flops, keep their multiplexers
+   * - ``u_broadcast``
+     - ``rec_valid``, ``read_valid``, ``data_valid``, ``tram_ce`` (8),
+       ``tram_we`` (8), ``tri_error``, ``tables_release``,
+       ``lanes_tiles_done``
+     - 22
+     - flags, macro enables and pulses (``rec_valid`` forms every
+       ``u_lane_gate`` enable)
+   * -
+     - ``lane_credits`` (8 x 2), ``queue_count`` (3), ``reserved`` (3)
+     - 22
+     - counters
+   * -
+     - ``pass_active``
+     - 1
+     - under 7 flops, keeps its multiplexer
+   * - ``u_gather``
+     - ``next_valid``, ``gather_tile_done``, ``tile_written``,
+       ``issue_beat.valid``, ``access_beat.valid``, ``data_beat.valid``,
+       ``capture`` (4), ``pair_valid``, ``fifo_in_valid``
+     - 12
+     - flags and pulses that form gate enables
+   * -
+     - ``vram_ce`` (8), ``vram_we`` (8)
+     - 16
+     - macro enables, load every cycle
+   * -
+     - ``beat_credits`` (8), ``run_credits`` (5), ``slots_used`` (3),
+       ``slots_filled`` (3)
+     - 19
+     - counters
+   * -
+     - ``fetch_tile`` (4), ``slot_alloc`` (2), ``slot_fill`` (2),
+       ``slot_head`` (2), ``in_vertices``, ``first_vertex``
+     - 12
+     - under 7 flops per enable, keep their multiplexers
+   * - ``u_arbiter``
+     - ``stage_valid`` (2), ``read_valid``, ``held_valid`` (2),
+       ``fifo_in_credit``, ``fifo_run_credit``, ``hold_valid`` (2),
+       ``out_valid``, ``spare_full`` (5), ``beat_taken``, ``out_empty``
+     - 17
+     - flags and pulses, most of which form gate enables
+   * -
+     - ``write_entry`` (8), ``read_entry`` (8), ``pop_entry`` (1),
+       ``macro_count`` (8), ``arrive_sequence`` (8), ``pop_sequence`` (8),
+       ``run_write`` (4), ``run_read`` (4), ``bypass_write``,
+       ``bypass_read``, ``bypass_count`` (2)
+     - 53
+     - counters
+   * -
+     - ``read_issue_entry`` (7)
+     - 7
+     - ``read_next`` leaves about 125 ps, and a superset gate would keep all
+       seven multiplexers
+   * -
+     - ``last_grant`` (2), ``held_start`` (2)
+     - 4
+     - under 7 flops, keep their multiplexers
+   * - ``u_cdc``
+     - ``u_config_req_sync``, ``u_hresetn_sync``, ``u_status_ack_sync`` (2
+       each, ``core_clk``), ``u_config_ack_sync``, ``u_status_req_sync`` (2
+       each, ``hclk``), ``fabric_reset_n``
+     - 11
+     - synchronizers
+   * -
+     - ``config_ack``, ``config_armed``, ``status_req``, ``cfg_base_load``
+       (``core_clk``), ``status_ack``, ``status_armed``, ``status_fresh``,
+       ``config_req`` (``hclk``)
+     - 8
+     - handshake flags and pulses
+   * -
+     - ``config_settle`` (3), ``config_pending``,
+       ``config_restart_pending`` (``hclk``), ``status_settle`` (5)
+     - 10
+     - under 7 flops per enable, keep their multiplexers
+   * - ``u_regs``
+     - ``write_ctrl``, ``write_base``, ``hreadyout``, ``hresp``,
+       ``cfg_send``, ``cfg_restart``, ``reset_send``, ``read_phase``
+     - 8
+     - flags and pulses, four of which form gate enables
+   * - ``u_reset_sync``
+     - ``u_sync.first_stage``, ``u_sync.q``, ``rst_n``
+     - 3
+     - synchronizer and reset stage, which feeds every ``~rst_n`` term
+   * - ``gen_lane[*].u_lane``
+     - ``l0_valid``, ``l1_valid``, ``entry_valid`` (2), ``lane_credit``,
+       ``lane_done`` (each x 8), ``gen_end.out_valid`` (lanes 3 and 7)
+     - 50
+     - enables of the lanes' gates and self-clearing pulses
+   * - Total
+     -
+     - 360
+     -
+
+Of the 360 flops, 147 are flags and pulses, 125 are counters, 40 keep their
+multiplexer, 18 load every cycle, 16 have per-bit enables and 14 are
+synchronizers or the reset stage.
+
+Loads qualified by a valid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some groups load every cycle in release 1.0, or load under a condition wider
+than their use. In release 1.1 they load only when their data is valid. Most
+of them keep the same value cycle for cycle. The others differ from
+release 1.0 only in cycles in which nothing reads them, and the only such
+difference at a port is on ``pb_addr`` and ``pb_data`` while ``pb_valid`` is
+low, which the interface leaves free.
+
+.. list-table:: Loads qualified by a valid
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flops
+     - Load in release 1.1
+     - What changes
+   * - ``u_union``
+     - mask stage (``quadrant_vertex``, ``quadrant_hit``, ``s2_hit``,
+       ``s2_top``)
+     - 150
+     - ``s1_valid``
+     - nothing
+   * - ``u_union``
+     - keep-write stage (``sum_last``, ``keep_waddr``, ``keep_wdata``,
+       ``sum_vertices``, ``sum_index_beats``)
+     - 83
+     - ``start_copy | (state == COPY)``
+     - values while ``keep_we`` is low, seen only at the keep RAM's write
+       port with write enable low
+   * - ``u_gather``
+     - ``vram_wdata``
+     - 256
+     - ``vw_valid``
+     - holds the last kept beat instead of following ``vw_data``, seen only
+       at the vertex frames with write enable low
+   * - ``u_gather``
+     - ``vram_addr[f]``
+     - 48
+     - ``vw_valid | issue_beat.valid``
+     - values while ``vram_ce[f]`` is low
+   * - ``u_cdc``
+     - ``block_count``, ``tile_count``, ``beat_count``, ``error_count``
+     - 128
+     - increment ``| ~rst_n``
+     - nothing
+   * - ``u_regs``
+     - ``hrdata``
+     - 32
+     - ``okay_read | read_phase | ~hresetn``
+     - nothing
+   * - ``u_arbiter``
+     - ``pb_addr``, ``pb_data``
+     - 283
+     - ``out_load & (spare_valid | push)``
+     - at the ports while ``pb_valid`` is low. They no longer load 0 in idle
+       cycles and are unknown after reset until the first beat.
+   * - ``u_arbiter``
+     - ``spare_addr``, ``spare_data``
+     - 283
+     - ``push``
+     - values while ``spare_full`` is low
+   * - ``u_prefix_sum``
+     - ``data_job``
+     - 36
+     - ``sum_read``
+     - nothing
+   * - ``u_prefix_sum``
+     - ``tables_*``
+     - 20
+     - ``~tables_valid``
+     - values while ``tables_valid`` is low
+   * - ``u_broadcast``
+     - ``read_info``
+     - 15
+     - ``read_now``
+     - values while ``read_valid`` is low
+   * - ``u_broadcast``
+     - ``data_info``
+     - 15
+     - ``read_valid``
+     - values while ``data_valid`` is low
+
+No control output changes, and no output is unknown after reset except
+``pb_addr`` and ``pb_data``. A comparison of the release 1.1 RTL against
+release 1.0 must treat the changed values as don't-care in the cycles named,
+or check the affected macro ports and ``pb_*`` by simulation. The check of the
+release 1.1 RTL against its own netlist is not affected.
+
+Gated share
+~~~~~~~~~~~
+
+.. list-table:: Flops behind a clock gate, release 1.0 and plan of release 1.1
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Gated, release 1.0
+     - Gated, release 1.1
+     - Share, release 1.1 (%)
+     - New gates
+   * - ``u_ingress``
+     - 560
+     - 0
+     - 544
+     - 97.1
+     - 9
+   * - ``u_union``
+     - 1,626
+     - 1,024
+     - 1,611
+     - 99.1
+     - 7
+   * - ``u_frame_alloc``
+     - 1,789
+     - 0
+     - 1,758
+     - 98.3
+     - 10
+   * - ``u_prefix_sum``
+     - 618
+     - 0
+     - 595
+     - 96.3
+     - 12
+   * - ``u_broadcast``
+     - 492
+     - 0
+     - 447
+     - 90.9
+     - 19
+   * - ``gen_lane[*].u_lane`` (8 lanes)
+     - 14,268
+     - 14,218
+     - 14,218
+     - 99.6
+     - 0
+   * - ``u_gather``
+     - 2,681
+     - 1,024
+     - 2,622
+     - 97.8
+     - 19
+   * - ``u_arbiter``
+     - 2,592
+     - 0
+     - 2,511
+     - 96.9
+     - 25
+   * - ``u_regs`` (``hclk``)
+     - 68 (67 in release 1.0)
+     - 28
+     - 60
+     - 88.2
+     - 1
+   * - ``u_cdc`` (both clocks)
+     - 485
+     - 270
+     - 456
+     - 94.0
+     - 6 (1 in ``hclk``)
+   * - ``u_reset_sync``
+     - 3
+     - 0
+     - 0
+     - 0.0
+     - 0
+   * - Total
+     - 25,182
+     - 16,564
+     - 24,822
+     - 98.6
+     - 108 (151 in all)
+
+The target is at least 90 % of the block's flops behind a gate. Some gates
+open on a wider condition than one of their groups, and that group keeps its
+multiplexer inside the gate and still counts as gated. These are
+``entry_start`` (128) under ``u_entry_gate``, ``top_index`` (6) under the
+union's ``u_count_gate``, ``done_queue`` and ``lanes_done_frame`` (15) under
+the broadcast's ``u_done_gate``, the issue and pending groups (25 each) of
+the prefix-sum unit, and ``pb_addr`` and ``pb_data`` (283) if ``u_out_gate``
+takes its fallback enable.
+
+Scan and reset
+~~~~~~~~~~~~~~
+
+Every new gate takes ``test_en`` (``scan_en``) on its ``SE`` pin, so it passes
+its clock in shift and follows its enable in capture, as the gates of
+release 1.0 do. The arbiter, frame allocator, ingress, broadcast and prefix-sum
+unit get a ``test_en`` input, connected to the top's ``test_en`` as in the
+other units. The chains are stitched in clock-gate order as today, so the
+flops of each gate stay together in the scan order.
+
+The reset needs no change beyond the ``~rst_n`` and ``~hresetn`` terms given
+under Enables.
+
+Checks at placement
+~~~~~~~~~~~~~~~~~~~
+
+The placed design is timed with the gates in place before routing starts. You
+should check these first:
+
+* ``pb_ready`` into ``u_out_gate``, about 160 ps. If it misses, take the
+  fallback enable.
+* The gather's slot gates (160 to 260 ps) and fetch gate (230 to 300 ps), whose
+  enables start at ``u_frame_alloc.gather_frame`` and pass ``u_prefix_sum``.
+  They should be placed near the frame allocator's descriptor multiplexer.
+* The ingress's ``u_start_gate``, about 160 ps through ``vin_valid`` and
+  ``tin_valid``, and the queue entry gates behind it (about 200 ps).
+* The union's ``u_end_gate``, about 190 ps.
+* Every enable with ``~rst_n``. The ``rst_n`` net reaches the lanes' gates at
+  744 to 897 ps. If such an enable misses, the gates get a buffer branch of
+  ``rst_n`` of their own, never a register stage, because that would change
+  the reset timing.
+* Clock-tree skew between the gated and free branches. Several groups are
+  read at the same edge at which another gate loads them (the union's masks
+  from the mask stage, the gather's issue and record groups from ``next_*``),
+  so hold must be checked between the branches once the tree is built.
 
 Power grid
 ==========
