@@ -270,11 +270,12 @@ written with several corners loaded can carry the slow corner's delays.
    * - ``nampa_pbc.v``
      - the routed netlist, with the scan chains stitched
    * - ``nampa_pbc_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - parasitics of the routed block, extracted with the updated rules.
-       The kit's rules hold one corner, so the three files are the same
-       extraction.
+     - parasitics of the routed block, sign-off's own extraction with the
+       updated rules. The kit's rules hold one corner, so the three files
+       are the same extraction.
    * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints of each mode
+     - the constraints of each mode as sign-off times them, in plain SDC
+       (section Constraints)
    * - ``macro_power.csv``
      - each macro instance with the power that sign-off gives it
    * - ``block_power.txt``
@@ -286,3 +287,87 @@ written with several corners loaded can carry the slow corner's delays.
 To rebuild them from a clean checkout, run ``make signoff`` (which builds and
 signs off the frozen design and the ECO) or, with both already built and the
 ECO signed off, ``make handoff``.
+
+Constraints
+===========
+
+``func.sdc`` and ``shift.sdc`` are written from the ECO's database, sign-off's
+extraction and the block's own constraints. Each holds the clocks,
+uncertainties, derates, drivers, loads, case analysis, exceptions and port
+budgets of its mode, in ps and fF, with the clocks propagated. ``func.sdc``
+holds ``scan_en`` at 0, as sign-off does. The files source nothing and use no
+variable, so you can read them in any timing session with the block's netlist
+and SPEF.
+
+Sign-off counts each port budget from the clock at one register, which it
+chooses in each corner's session as the one nearest that corner's mean
+arrival. One file serves every corner, so its budgets count instead from the
+register nearest the mean at SS, TT and FF together. Its arrival is within
+0.3 ps of sign-off's choice at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - Mean arrival, SS / TT / FF
+   * - ``core_clk``
+     - ``u_gather.pair_fields[32]$_DFFE_PP_/CLK``
+     - 389.5 / 289.2 / 232.0 ps
+   * - ``hclk``
+     - ``u_cdc.st_tiles[13]$_SDFF_PP0_/CLK``
+     - 125.0 / 92.2 / 73.4 ps
+
+``make handoff`` times both files at SS and FF in an OpenSTA session that reads
+only the netlist, the hand-off SPEF, the Liberty of the kit's cells and of the
+macros at that corner, and the file. It fails unless every worst slack is
+within 1 ps of sign-off's. The figures below are against sign-off's slack
+check of the ECO (run ``eco_slack``). At SS they are equal. At FF the worst
+setup path starts at ``scan_in[14]`` and the worst hold path at
+``hwdata[30]``, so they carry the small step between the two reference
+registers (0.49 and 0.21 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, sign-off
+     - Setup, OpenSTA
+     - Hold, sign-off
+     - Hold, OpenSTA
+   * - ``func`` at SS
+     - 50.563 ps
+     - 50.563 ps
+     - 11.677 ps
+     - 11.677 ps
+   * - ``func`` at FF
+     - 233.601 ps
+     - 234.089 ps
+     - 8.990 ps
+     - 9.198 ps
+   * - ``shift`` at SS
+     - 792.081 ps
+     - 792.081 ps
+     - 11.677 ps
+     - 11.677 ps
+   * - ``shift`` at FF
+     - 863.101 ps
+     - 863.101 ps
+     - 8.990 ps
+     - 9.198 ps
+
+Two inputs must be as sign-off reads them. The SPEF is sign-off's own
+extraction, because the ECO's report extraction reads the same rules but
+gives the nets about 14 % more capacitance, and with it ``func`` read 38.9 ps
+of setup slack at SS instead of 50.6. OpenSTA passes no rising edge through an
+ICG whose SE is held at 1, because the true condition of its falling-only arc
+disables the default arc. With the kit's Liberty as it is, the ``shift`` mode
+therefore leaves the registers behind the 43 clock gates untimed, and its hold
+slack at SS reads 18.1 ps instead of 11.7. The check reads the sequential cells
+with that condition taken off, as sign-off does, and you need the same to time
+the ``shift`` mode at the top level.
+
+``make handoff`` needs the ECO's whole sign-off in ``build/signoff/eco``. To
+hold the constraints to another run, such as one of ``--only slack``, set
+``HANDOFF_SLACK_REPORT`` to its ``report.json`` and ``HANDOFF_PARASITICS`` to
+its ``parasitics`` folder.

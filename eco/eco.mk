@@ -203,21 +203,84 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff/eco
 HANDOFF_CORNERS := slow:ss typical:tt fast:ff
 
+# The SPEF that hands off is sign-off's own extraction of each corner, on which its figures rest.
+# The ECO's report extraction reads the same rules but gives the nets about 14 % more capacitance.
+HANDOFF_PARASITICS ?= $(HANDOFF_SIGNOFF)/parasitics
+
+# Sign-off figures that the hand-off constraints are held to, from a whole run or one of --only slack
+HANDOFF_SLACK_REPORT ?= $(HANDOFF_SIGNOFF)/report.json
+HANDOFF_MODES := func shift
+HANDOFF_CHECK_CORNERS := SS FF
+HANDOFF_CHECK_DIR := $(BUILD_DIR)/handoff_check
+HANDOFF_LIMIT_PS := 1
+STA ?= sta
+
+# Write the constraints of each mode: output folder, log folder
+define handoff_sdc
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "== hand-off constraints of the $$mode mode"; \
+	  HANDOFF_DB=$(abspath $(KIT_DIR))/final/nampa_pbc.odb HANDOFF_SPEF=$(abspath $(HANDOFF_PARASITICS))/SS.spef \
+	    HANDOFF_MODE=$$mode HANDOFF_CONSTRAINTS=constraints/$$mode.sdc HANDOFF_OUT=$(abspath $(1))/$$mode.sdc \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(2)/handoff_sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(2)/handoff_sdc_$$mode.log; exit 1; }; \
+	  grep "^$$mode: " $(2)/handoff_sdc_$$mode.log; \
+	done
+endef
+
+# Timer views of the clock gates for the check
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, because the true condition of its
+# falling-only arc disables the default arc, and the gated registers of the shift mode go untimed. Sign-off
+# times them with the condition taken off, so the check reads the sequential cells with that arc unconditioned.
+HANDOFF_SEQ_LIBS := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(foreach vt,LVT SLVT,$(wildcard \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_2*.lib)))
+HANDOFF_SEQ_VIEWS := $(addprefix $(HANDOFF_CHECK_DIR)/liberty/,$(notdir $(HANDOFF_SEQ_LIBS)))
+
+$(HANDOFF_CHECK_DIR)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(timing_type\s*:\s*combinational_fall;\s*)when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.new
+	test "$$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $@.new)" -lt "$$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $<)"
+	mv $@.new $@
+
+# Liberty of one corner: the kit's cells with those views, and the macros
+handoff_liberty = $(foreach kind,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,$(wildcard \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_2*.lib*))) \
+  $(filter %_$(1)_nldm_220123.lib,$(HANDOFF_SEQ_VIEWS)) \
+  $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_64x256.lib fakeram7_128x64.lib fakeregfile_128x64.lib)
+handoff_lower = $(subst F,f,$(subst T,t,$(subst S,s,$(1))))
+
+# Time one mode at one corner in a plain session: mode, corner, constraints folder, log folder
+handoff_check_one = echo "== hand-off constraints check: $(1) at $(2)"; \
+  CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY="$(strip $(call handoff_liberty,$(2)))" \
+    CHECK_NETLIST=$(HANDOFF_DIR)/nampa_pbc.v CHECK_SPEF=$(HANDOFF_DIR)/nampa_pbc_$(call handoff_lower,$(2)).spef \
+    CHECK_SDC=$(3)/$(1).sdc CHECK_REPORT=$(HANDOFF_SLACK_REPORT) CHECK_LIMIT_PS=$(HANDOFF_LIMIT_PS) \
+    $(STA) -no_splash -exit -threads $(THREADS) flow/check_handoff_sdc.tcl > $(4)/check_$(1)_$(2).log 2>&1 || failed=1; \
+  grep "^HANDOFF SDC" $(4)/check_$(1)_$(2).log \
+    || { tail -n 5 $(4)/check_$(1)_$(2).log; echo "HANDOFF SDC FAIL $(1) $(2): no result"; failed=1; };
+
+# Check every mode at SS and FF: constraints folder, log folder
+define handoff_sdc_check
+	@failed=0; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+	  $(call handoff_check_one,$(mode),$(corner),$(1),$(2)))) \
+	if [ $$failed = 0 ]; then echo "hand-off constraints: every mode at $(HANDOFF_CHECK_CORNERS) within $(HANDOFF_LIMIT_PS) ps of sign-off"; \
+	else echo "hand-off constraints: FAIL"; exit 1; fi
+endef
+
 handoff: $(KIT_DIR)/final/nampa_pbc.odb $(KIT_DIR)/final/nampa_pbc.gds $(KIT_DIR)/report/nampa_pbc.summary \
-  $(KIT_DIR)/report/changed_instances.tsv
+  $(KIT_DIR)/report/changed_instances.tsv $(HANDOFF_SEQ_VIEWS)
 	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)/work
 	@for pair in $(HANDOFF_CORNERS); do \
-	  corner=$${pair%%:*}; suffix=$${pair##*:}; \
+	  corner=$${pair%%:*}; suffix=$${pair##*:}; spef=$(abspath $(HANDOFF_PARASITICS))/$${suffix^^}.spef; \
 	  echo "== hand-off views at the $$corner corner"; \
-	  VIEW_CORNER=$$corner VIEW_SOURCE=$(abspath $(KIT_DIR))/final VIEW_SPEF=$(abspath $(KIT_DIR))/report/nampa_pbc.spef \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(abspath $(KIT_DIR))/final VIEW_SPEF=$$spef \
 	    VIEW_DIR=$(abspath $(HANDOFF_DIR))/work $(PNR_RUN) flow/views.tcl > $(HANDOFF_DIR)/work/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/work/views_$$corner.log; exit 1; }; \
 	  mv $(HANDOFF_DIR)/work/nampa_pbc_$$corner.lib $(HANDOFF_DIR)/nampa_pbc_$$suffix.lib; \
-	  cp $(KIT_DIR)/report/nampa_pbc.spef $(HANDOFF_DIR)/nampa_pbc_$$suffix.spef; \
+	  cp $$spef $(HANDOFF_DIR)/nampa_pbc_$$suffix.spef; \
 	done
 	mv $(HANDOFF_DIR)/work/nampa_pbc.lef $(HANDOFF_DIR)/nampa_pbc.lef
 	cp $(KIT_DIR)/final/nampa_pbc.gds $(KIT_DIR)/final/nampa_pbc.v $(HANDOFF_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	$(call handoff_sdc,$(HANDOFF_DIR),$(HANDOFF_DIR)/work)
+	$(call handoff_sdc_check,$(HANDOFF_DIR),$(HANDOFF_DIR)/work)
 	cp $(KIT_DIR)/report/changed_instances.tsv $(HANDOFF_DIR)/
 	python3 flow/handoff_power.py --report $(HANDOFF_SIGNOFF)/report.json --limits signoff/nampa_pbc.limits.toml \
 	  --out $(HANDOFF_DIR)
@@ -225,9 +288,32 @@ handoff: $(KIT_DIR)/final/nampa_pbc.odb $(KIT_DIR)/final/nampa_pbc.gds $(KIT_DIR
 	python3 flow/check_views.py $(foreach c,ss tt ff,$(HANDOFF_DIR)/nampa_pbc_$(c).lib) | tee $(HANDOFF_DIR)/logs/check_views.log
 	ls -l $(HANDOFF_DIR)
 
+# The hand-off constraints and their check alone, on a hand-off folder that holds the netlist and SPEF
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-fails
+handoff-sdc: $(KIT_DIR)/final/nampa_pbc.odb
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_sdc,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
+
+handoff-sdc-check: $(HANDOFF_SEQ_VIEWS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_sdc_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
+
+# The constraints check, seen failing on port budgets that count from the clock source
+handoff-sdc-fails: $(HANDOFF_SEQ_VIEWS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)/fails
+	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_DIR)/func.sdc > $(HANDOFF_CHECK_DIR)/fails/func.sdc
+	test "$$(grep -c -- '-reference_pin' $(HANDOFF_CHECK_DIR)/fails/func.sdc)" = 0
+	if CHECK_MODE=func CHECK_CORNER=SS CHECK_LIBERTY="$(strip $(call handoff_liberty,SS))" \
+	  CHECK_NETLIST=$(HANDOFF_DIR)/nampa_pbc.v CHECK_SPEF=$(HANDOFF_DIR)/nampa_pbc_ss.spef \
+	  CHECK_SDC=$(HANDOFF_CHECK_DIR)/fails/func.sdc CHECK_REPORT=$(HANDOFF_SLACK_REPORT) CHECK_LIMIT_PS=$(HANDOFF_LIMIT_PS) \
+	  $(STA) -no_splash -exit -threads $(THREADS) flow/check_handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/fails/check.log 2>&1; then \
+	  echo "the constraints check passed port budgets counted from the clock source"; exit 1; fi
+	grep "^HANDOFF SDC" $(HANDOFF_CHECK_DIR)/fails/check.log
+	grep -q "^HANDOFF SDC FAIL func SS" $(HANDOFF_CHECK_DIR)/fails/check.log
+
 # The corner-order check of the timing views, seen failing on a fast view that holds the slow delays
 .PHONY: handoff-fails
-handoff-fails:
+handoff-fails: handoff-sdc-fails
 	@mkdir -p $(HANDOFF_DIR)/fails
 	if python3 flow/check_views.py $(foreach c,ss tt ss,$(HANDOFF_DIR)/nampa_pbc_$(c).lib) > $(HANDOFF_DIR)/fails/check_views.log 2>&1; then \
 	  echo "the view check passed a fast view with the slow delays"; exit 1; fi
