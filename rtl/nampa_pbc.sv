@@ -307,6 +307,7 @@ module nampa_pbc
   pbc_ingress u_ingress (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .test_en           (test_en),
     .port_rst_n        (port_rst_n),
     .enable            (enable),
     .cfg_base_load     (cfg_base_load),
@@ -379,6 +380,7 @@ module nampa_pbc
   pbc_frame_alloc u_frame_alloc (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .test_en            (test_en),
     .alloc_valid        (alloc_valid),
     .alloc_frame        (alloc_frame),
     .alloc_take         (alloc_take),
@@ -415,6 +417,7 @@ module nampa_pbc
   ) u_prefix_sum (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .test_en            (test_en),
     .pass_valid         (pass_valid),
     .pass_frame         (pass_frame),
     .pass_desc          (pass_desc),
@@ -453,6 +456,7 @@ module nampa_pbc
   ) u_broadcast (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .test_en            (test_en),
     .tw_valid           (tw_valid),
     .tw_frame           (tw_frame),
     .tw_addr            (tw_addr),
@@ -600,6 +604,7 @@ module nampa_pbc
   pbc_arbiter u_arbiter (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .test_en        (test_en),
     .port_rst_n     (port_rst_n),
     .fifo_in_valid  (fifo_in_valid),
     .fifo_in_start  (fifo_in_start),

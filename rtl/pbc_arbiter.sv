@@ -7,6 +7,7 @@ module pbc_arbiter
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_en,
   input  logic                               port_rst_n,
 
   // header and vertex beats from the gather unit
@@ -57,10 +58,13 @@ module pbc_arbiter
   localparam int SLICE_BITS = 64;
   localparam int SLICES = BEAT_BITS / SLICE_BITS;
 
-  // bypass registers
+  // Bypass registers. Each entry has a gated clock of its own, which the
+  // linter reports as a second driver of the array.
+  // verilator lint_off MULTIDRIVEN
   logic [1:0][BEAT_BITS-1:0]            bypass_data;
   logic [1:0]                           bypass_start;
   logic [1:0][SEQUENCE_BITS-1:0]        bypass_sequence;
+  // verilator lint_on MULTIDRIVEN
   logic                                 bypass_write;
   logic                                 bypass_read;
   logic [1:0]                           bypass_count;
@@ -84,7 +88,9 @@ module pbc_arbiter
   logic [SEQUENCE_BITS-1:0]             pop_sequence;
 
   // addresses, as runs of consecutive beats
+  // verilator lint_off MULTIDRIVEN
   logic [RUN_SLOTS-1:0][ADDR_BITS-1:0]  run_base;
+  // verilator lint_on MULTIDRIVEN
   logic [RUN_INDEX_BITS-1:0]            run_write;
   logic [RUN_INDEX_BITS-1:0]            run_read;
   logic [ADDR_BITS-1:0]                 next_addr;
@@ -101,6 +107,8 @@ module pbc_arbiter
   logic [ADDR_BITS-1:0]                 spare_addr;
   logic [BEAT_BITS-1:0]                 spare_data;
   logic                                 out_load;
+  logic                                 out_busy;
+  logic                                 out_enable;
 
   // round robin
   logic [1:0]                           last_grant;
@@ -133,6 +141,16 @@ module pbc_arbiter
   logic                                 macro_pop;
   logic                                 bypass_pop;
   logic [1:0]                           hold_pop;
+
+  // gated clocks
+  logic                                 stage_clk;
+  logic                                 entry_clk;
+  logic [1:0]                           bypass_clk;
+  logic [RUN_SLOTS-1:0]                 run_clk;
+  logic                                 head_clk;
+  logic [1:0]                           hold_clk;
+  logic                                 out_clk;
+  logic                                 spare_clk;
 
   // Beats skip the macros while the queue holds fewer than two.
   assign few_beats = ((macro_count == '0) & (bypass_count != 2'd2)) | ((macro_count == (ENTRY_BITS + 1)'(1)) & (bypass_count == 2'd0));
@@ -174,32 +192,59 @@ module pbc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_load) begin
-      stage_row <= write_entry[ENTRY_BITS-1:1];
-      stage_data <= fifo_in_data;
-    end
+  // load the stage
+  pbc_clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (stage_load),
+    .test_enable(test_en),
+    .gated_clk  (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_row <= write_entry[ENTRY_BITS-1:1];
+    stage_data <= fifo_in_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (to_macro) begin
-      entry_start[write_entry[ENTRY_BITS-1:0]] <= fifo_in_start;
-    end
+  // Open the entry gate on every macro write and keep the decode of the
+  // written bit inside it.
+  pbc_clock_gate u_entry_gate (
+    .clk        (clk),
+    .enable     (to_macro),
+    .test_enable(test_en),
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_start[write_entry[ENTRY_BITS-1:0]] <= fifo_in_start;
   end
 
   // fill the bypass registers
-  always_ff @(posedge clk) begin
-    if (to_bypass) begin
-      bypass_data[bypass_write] <= fifo_in_data;
-      bypass_start[bypass_write] <= fifo_in_start;
-      bypass_sequence[bypass_write] <= arrive_sequence;
+  for (genvar b = 0; b < 2; b++) begin : gen_bypass
+    pbc_clock_gate u_bypass_gate (
+      .clk        (clk),
+      .enable     (to_bypass & (bypass_write == 1'(b))),
+      .test_enable(test_en),
+      .gated_clk  (bypass_clk[b])
+    );
+
+    always_ff @(posedge bypass_clk[b]) begin
+      bypass_data[b] <= fifo_in_data;
+      bypass_start[b] <= fifo_in_start;
+      bypass_sequence[b] <= arrive_sequence;
     end
   end
 
   // record the run bases
-  always_ff @(posedge clk) begin
-    if (fifo_in_valid && fifo_in_start) begin
-      run_base[run_write] <= fifo_in_addr;
+  for (genvar s = 0; s < RUN_SLOTS; s++) begin : gen_run
+    pbc_clock_gate u_run_gate (
+      .clk        (clk),
+      .enable     (fifo_in_valid & fifo_in_start & (run_write == RUN_INDEX_BITS'(s))),
+      .test_enable(test_en),
+      .gated_clk  (run_clk[s])
+    );
+
+    always_ff @(posedge run_clk[s]) begin
+      run_base[s] <= fifo_in_addr;
     end
   end
 
@@ -323,10 +368,16 @@ module pbc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_pop) begin
-      next_addr <= head_addr + 1'b1;
-    end
+  // step the run address
+  pbc_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_pop),
+    .test_enable(test_en),
+    .gated_clk  (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    next_addr <= head_addr + 1'b1;
   end
 
   // return credits to the gather unit
@@ -351,17 +402,21 @@ module pbc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (idx_valid[i] && !hold_valid[i]) begin
-        hold_addr[i] <= idx_addr[i];
-        hold_data[i] <= idx_data[i];
-      end
+  for (genvar i = 0; i < 2; i++) begin : gen_hold
+    pbc_clock_gate u_hold_gate (
+      .clk        (clk),
+      .enable     (idx_valid[i] & ~hold_valid[i]),
+      .test_enable(test_en),
+      .gated_clk  (hold_clk[i])
+    );
+
+    always_ff @(posedge hold_clk[i]) begin
+      hold_addr[i] <= idx_addr[i];
+      hold_data[i] <= idx_data[i];
     end
   end
 
-  // Output skid. pb_ready only selects between holding the output register
-  // and loading it, so the input has a short path.
+  // output skid
   assign out_load = pb_ready | ~out_valid;
 
   // Clear the valid flag one cycle before the logic enters reset
@@ -376,7 +431,7 @@ module pbc_arbiter
   assign pb_valid = out_valid;
 
   // Keep one copy of the spare flag for each slice of the data and one for
-  // the address, so that no copy steers more than about 130 flops.
+  // the address, so that no copy steers more than 64 output flops.
   assign spare_valid = spare_full[SLICES];
 
   always_ff @(posedge clk) begin
@@ -387,24 +442,39 @@ module pbc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      pb_addr <= spare_full[SLICES] ? spare_addr : push_addr;
-    end
-    if (!spare_full[SLICES]) begin
-      spare_addr <= push_addr;
-    end
+  // Load the output register only with a beat. Keep pb_ready in the last
+  // level of the enable, because the port leaves it little time.
+  assign out_busy = spare_valid | push;
+  assign out_enable = (pb_ready & out_busy) | (~out_valid & out_busy);
+
+  pbc_clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (out_enable),
+    .test_enable(test_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    pb_addr <= spare_full[SLICES] ? spare_addr : push_addr;
   end
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
-    always_ff @(posedge clk) begin
-      if (out_load) begin
-        pb_data[slice*SLICE_BITS +: SLICE_BITS] <= spare_full[slice] ? spare_data[slice*SLICE_BITS +: SLICE_BITS] : push_data[slice*SLICE_BITS +: SLICE_BITS];
-      end
-      if (!spare_full[slice]) begin
-        spare_data[slice*SLICE_BITS +: SLICE_BITS] <= push_data[slice*SLICE_BITS +: SLICE_BITS];
-      end
+    always_ff @(posedge out_clk) begin
+      pb_data[slice*SLICE_BITS +: SLICE_BITS] <= spare_full[slice] ? spare_data[slice*SLICE_BITS +: SLICE_BITS] : push_data[slice*SLICE_BITS +: SLICE_BITS];
     end
+  end
+
+  // load the spare with every pushed beat
+  pbc_clock_gate u_spare_gate (
+    .clk        (clk),
+    .enable     (push),
+    .test_enable(test_en),
+    .gated_clk  (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_addr <= push_addr;
+    spare_data <= push_data;
   end
 
   // report status

@@ -8,6 +8,7 @@ module pbc_broadcast
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       test_en,
 
   // triangle frame writes from the ingress
   input  logic                                       tw_valid,
@@ -18,7 +19,11 @@ module pbc_broadcast
   // triangle RAMs
   output logic [FRAMES-1:0]                          tram_ce,
   output logic [FRAMES-1:0]                          tram_we,
+  // Each frame has a gated clock of its own, which the linter reports as a
+  // second driver of the array.
+  // verilator lint_off MULTIDRIVEN
   output logic [FRAMES-1:0][TRIANGLE_INDEX_BITS-1:0] tram_addr,
+  // verilator lint_on MULTIDRIVEN
   output logic [TRIANGLE_BITS-1:0]                   tram_wdata,
   input  logic [FRAMES-1:0][TRIANGLE_BITS-1:0]       tram_rdata,
 
@@ -119,7 +124,11 @@ module pbc_broadcast
   logic                                   unused_rdata;
 
   // record queue, entry 0 is the head
+  // Each entry has a gated clock of its own, which the linter reports as a
+  // second driver of the array.
+  // verilator lint_off MULTIDRIVEN
   record_t [QUEUE_DEPTH-1:0]              queue;
+  // verilator lint_on MULTIDRIVEN
   record_t [QUEUE_DEPTH-1:0]              queue_shifted;
   logic [QUEUE_BITS-1:0]                  queue_count;
   record_t                                head;
@@ -142,6 +151,21 @@ module pbc_broadcast
   logic                                   done_push;
   logic                                   pass_complete;
   logic [PASS_BITS-1:0]                   done_pass;
+
+  // clock gates
+  logic                                   read_clk;
+  logic                                   pass_clk;
+  logic [FRAMES-1:0]                      addr_enable;
+  logic [FRAMES-1:0]                      addr_clk;
+  logic                                   wdata_clk;
+  logic                                   data_clk;
+  logic [QUEUE_DEPTH-1:0]                 entry_enable;
+  logic [QUEUE_DEPTH-1:0]                 entry_clk;
+  logic                                   record_clk;
+  logic                                   count_enable;
+  logic                                   count_clk;
+  logic                                   done_enable;
+  logic                                   done_clk;
 
   // tiles served by a pass
   function automatic logic [TILE_BITS:0] pass_tiles(input logic [PASS_BITS-1:0] index);
@@ -185,17 +209,30 @@ module pbc_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_now) begin
-      read_index <= issue_index + 1'b1;
-    end
-    if (tables_take) begin
-      pass_frame <= tables_frame;
-      pass_triangles <= tables_triangles;
-      pass_vertices <= tables_vertices;
-      pass_index <= tables_pass;
-      pass_bank <= tables_bank;
-    end
+  pbc_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_now),
+    .test_enable(test_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_index <= issue_index + 1'b1;
+  end
+
+  pbc_clock_gate u_pass_gate (
+    .clk        (clk),
+    .enable     (tables_take),
+    .test_enable(test_en),
+    .gated_clk  (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_frame <= tables_frame;
+    pass_triangles <= tables_triangles;
+    pass_vertices <= tables_vertices;
+    pass_index <= tables_pass;
+    pass_bank <= tables_bank;
   end
 
   // The ingress never writes the frame that is being read, so each RAM sees
@@ -212,17 +249,35 @@ module pbc_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int f = 0; f < FRAMES; f++) begin
+  // The address gate opens exactly when the RAM is enabled in the next cycle.
+  for (genvar f = 0; f < FRAMES; f++) begin : gen_tram
+    assign addr_enable[f] = (tw_valid & (tw_frame == FRAME_BITS'(f))) | (read_now & (issue.frame == FRAME_BITS'(f)));
+
+    pbc_clock_gate u_addr_gate (
+      .clk        (clk),
+      .enable     (addr_enable[f]),
+      .test_enable(test_en),
+      .gated_clk  (addr_clk[f])
+    );
+
+    always_ff @(posedge addr_clk[f]) begin
       if (tw_valid && (tw_frame == FRAME_BITS'(f))) begin
         tram_addr[f] <= tw_addr;
-      end else if (read_now && (issue.frame == FRAME_BITS'(f))) begin
+      end else begin
         tram_addr[f] <= issue_index[TRIANGLE_INDEX_BITS-1:0];
       end
     end
-    if (tw_valid) begin
-      tram_wdata <= tw_data;
-    end
+  end
+
+  pbc_clock_gate u_wdata_gate (
+    .clk        (clk),
+    .enable     (tw_valid),
+    .test_enable(test_en),
+    .gated_clk  (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    tram_wdata <= tw_data;
   end
 
   // read and data stages
@@ -236,8 +291,20 @@ module pbc_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the stage information only with a read, because nothing looks at it
+  // while its valid is low.
+  always_ff @(posedge read_clk) begin
     read_info <= issue;
+  end
+
+  pbc_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (read_valid),
+    .test_enable(test_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data_info <= read_info;
   end
 
@@ -329,15 +396,22 @@ module pbc_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (pop) begin
-        if (QUEUE_BITS'(i + 1) < queue_count) begin
-          queue[i] <= queue_shifted[i];
-        end else if (push && (QUEUE_BITS'(i + 1) == queue_count)) begin
-          queue[i] <= data_record;
-        end
-      end else if (push && (QUEUE_BITS'(i) == queue_count)) begin
+  // The entry enables take no term from the RAM read data in data_record.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue
+    assign entry_enable[i] = pop ? ((QUEUE_BITS'(i + 1) < queue_count) | (push & (QUEUE_BITS'(i + 1) == queue_count)))
+                                 : (push & (QUEUE_BITS'(i) == queue_count));
+
+    pbc_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (entry_enable[i]),
+      .test_enable(test_en),
+      .gated_clk  (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      if (pop && (QUEUE_BITS'(i + 1) < queue_count)) begin
+        queue[i] <= queue_shifted[i];
+      end else begin
         queue[i] <= data_record;
       end
     end
@@ -352,30 +426,50 @@ module pbc_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      rec_triangle <= head.triangle;
-      rec_first <= head.first;
-      rec_last <= head.last;
-      rec_bank <= head.bank;
-      rec_pass <= head.pass;
-    end
+  pbc_clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (pop),
+    .test_enable(test_en),
+    .gated_clk  (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    rec_triangle <= head.triangle;
+    rec_first <= head.first;
+    rec_last <= head.last;
+    rec_bank <= head.bank;
+    rec_pass <= head.pass;
   end
 
   // lane buffer model
-  always_ff @(posedge clk) begin
+  assign count_enable = pop | ~rst_n;
+
+  pbc_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (count_enable),
+    .test_enable(test_en),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       lane_count <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (made[l]) begin
+          lane_count[l] <= '0;
+        end else begin
+          lane_count[l] <= lane_count[l] + COUNT_BITS'(head.keep[l]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       lane_credits <= {NUM_LANES{CREDIT_BITS'(BUFFER_DEPTH)}};
     end else begin
       for (int l = 0; l < NUM_LANES; l++) begin
-        if (pop) begin
-          if (made[l]) begin
-            lane_count[l] <= '0;
-          end else begin
-            lane_count[l] <= lane_count[l] + COUNT_BITS'(head.keep[l]);
-          end
-        end
         lane_credits[l] <= lane_credits[l] - CREDIT_BITS'(pop & made[l]) + CREDIT_BITS'(lane_credit[l]);
       end
     end
@@ -392,10 +486,8 @@ module pbc_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      tables_release_bank <= head.bank;
-    end
+  always_ff @(posedge record_clk) begin
+    tables_release_bank <= head.bank;
   end
 
   // A pass is complete when every lane has freed the entry that closed it.
@@ -411,8 +503,16 @@ module pbc_broadcast
   end
 
   assign pass_complete = (done_count != '0) & (lane_finished == '1);
+  assign done_enable = (lane_done != '0) | done_push | pass_complete | ~rst_n;
 
-  always_ff @(posedge clk) begin
+  pbc_clock_gate u_done_gate (
+    .clk        (clk),
+    .enable     (done_enable),
+    .test_enable(test_en),
+    .gated_clk  (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
     if (!rst_n) begin
       done_count <= '0;
       lane_done_count <= '0;
@@ -424,7 +524,7 @@ module pbc_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge done_clk) begin
     for (int i = 0; i < DONE_DEPTH; i++) begin
       if (pass_complete) begin
         if (DONE_BITS'(i + 1) < done_count) begin
@@ -446,7 +546,7 @@ module pbc_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge done_clk) begin
     if (pass_complete) begin
       lanes_done_frame <= done_queue[0].frame;
       done_pass <= done_queue[0].pass;

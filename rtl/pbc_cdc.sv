@@ -41,6 +41,7 @@ module pbc_cdc (
   logic        config_enable_held;
   logic [26:0] config_base_held;
   logic        config_restart_held;
+  logic        held_clk;
 
   // configuration receiver, core clock
   logic        fabric_reset_n;
@@ -50,12 +51,17 @@ module pbc_cdc (
   logic        config_armed;
   logic        config_capture;
   logic        configured;
+  logic        capture_clk;
 
   // status sender, core clock
   logic [31:0] block_count;
   logic [31:0] tile_count;
   logic [31:0] beat_count;
   logic [31:0] error_count;
+  logic        block_count_clk;
+  logic        tile_count_clk;
+  logic        beat_count_clk;
+  logic        error_count_clk;
   logic [4:0]  status_settle;
   logic        status_load;
   logic        status_req;
@@ -113,12 +119,18 @@ module pbc_cdc (
   end
 
   // Held data has no reset, so that a reset meeting a capture never changes it.
-  always_ff @(posedge hclk) begin
-    if (config_load) begin
-      config_enable_held <= cfg_ctrl_enable;
-      config_base_held <= cfg_out_base_h;
-      config_restart_held <= config_restart_pending | (cfg_send & cfg_restart);
-    end
+  // Its gate therefore opens on the load alone, without an hresetn term.
+  pbc_clock_gate u_held_gate (
+    .clk        (hclk),
+    .enable     (config_load),
+    .test_enable(test_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    config_enable_held <= cfg_ctrl_enable;
+    config_base_held <= cfg_out_base_h;
+    config_restart_held <= config_restart_pending | (cfg_send & cfg_restart);
   end
 
   // raise the request, drop it on acknowledge
@@ -179,36 +191,97 @@ module pbc_cdc (
 
   assign config_capture = config_req_sync && !config_ack && config_armed && hresetn_sync;
 
-  // load the core copy of the configuration
+  // flag a write address load
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_base_load <= 1'b0;
+    end else begin
+      cfg_base_load <= config_capture && (config_restart_held || !configured);
+    end
+  end
+
+  // load the core copy of the configuration
+  pbc_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (config_capture | ~rst_n),
+    .test_enable(test_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
       cfg_out_base <= 27'd0;
-      cfg_base_load <= 1'b0;
       configured <= 1'b0;
     end else begin
-      cfg_base_load <= config_capture && (config_restart_held || !configured);
-      if (config_capture) begin
-        enable <= config_enable_held;
-        cfg_out_base <= config_base_held;
-        configured <= 1'b1;
-      end
+      enable <= config_enable_held;
+      cfg_out_base <= config_base_held;
+      configured <= 1'b1;
     end
   end
 
   // status, core clock to hclk
 
-  // count events
-  always_ff @(posedge clk) begin
+  // count blocks
+  pbc_clock_gate u_block_count_gate (
+    .clk        (clk),
+    .enable     (blk_inc | ~rst_n),
+    .test_enable(test_en),
+    .gated_clk  (block_count_clk)
+  );
+
+  always_ff @(posedge block_count_clk) begin
     if (!rst_n) begin
       block_count <= 32'd0;
-      tile_count <= 32'd0;
-      beat_count <= 32'd0;
-      error_count <= 32'd0;
     end else begin
       block_count <= block_count + {31'd0, blk_inc};
+    end
+  end
+
+  // count tiles
+  pbc_clock_gate u_tile_count_gate (
+    .clk        (clk),
+    .enable     (tile_inc | ~rst_n),
+    .test_enable(test_en),
+    .gated_clk  (tile_count_clk)
+  );
+
+  always_ff @(posedge tile_count_clk) begin
+    if (!rst_n) begin
+      tile_count <= 32'd0;
+    end else begin
       tile_count <= tile_count + {31'd0, tile_inc};
+    end
+  end
+
+  // count beats
+  pbc_clock_gate u_beat_count_gate (
+    .clk        (clk),
+    .enable     (beat_inc | ~rst_n),
+    .test_enable(test_en),
+    .gated_clk  (beat_count_clk)
+  );
+
+  always_ff @(posedge beat_count_clk) begin
+    if (!rst_n) begin
+      beat_count <= 32'd0;
+    end else begin
       beat_count <= beat_count + {31'd0, beat_inc};
+    end
+  end
+
+  // count errors, up to two in a cycle
+  pbc_clock_gate u_error_count_gate (
+    .clk        (clk),
+    .enable     ((err_inc != 2'd0) | ~rst_n),
+    .test_enable(test_en),
+    .gated_clk  (error_count_clk)
+  );
+
+  always_ff @(posedge error_count_clk) begin
+    if (!rst_n) begin
+      error_count <= 32'd0;
+    end else begin
       error_count <= error_count + {30'd0, err_inc};
     end
   end

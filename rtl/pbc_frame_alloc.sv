@@ -5,6 +5,7 @@ module pbc_frame_alloc
 (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      test_en,
 
   // allocation to the ingress
   output logic                                      alloc_valid,
@@ -58,13 +59,25 @@ module pbc_frame_alloc
   logic [FRAME_BITS:0]                   in_use_next;
 
   // described blocks
+  // Each frame has a gated clock of its own, which the linter reports as a
+  // second driver of the array.
+  // verilator lint_off MULTIDRIVEN
   block_desc_t [FRAMES-1:0]              desc;
+  // verilator lint_on MULTIDRIVEN
   logic [FRAMES-1:0]                     pass_pending;
   logic [FRAMES-1:0]                     gather_pending;
   logic [31:0]                           block_number;
   logic [ADDR_BITS-1:0]                  next_base;
   logic [ADDR_BITS-1:0]                  block_base;
   logic                                  done_take;
+
+  // clock gates
+  logic [FRAMES-1:0]                     desc_enable;
+  logic [FRAMES-1:0]                     desc_clk;
+  logic                                  number_enable;
+  logic                                  number_clk;
+  logic                                  parts_enable;
+  logic                                  parts_clk;
 
   assign done_ready = 1'b1;
   assign done_take = done_valid;
@@ -75,13 +88,11 @@ module pbc_frame_alloc
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_frame <= '0;
       release_frame <= '0;
       frames_in_use <= '0;
       alloc_valid <= 1'b0;
       block_released <= 1'b0;
     end else begin
-      alloc_frame <= alloc_frame + FRAME_BITS'(alloc_take);
       release_frame <= release_frame + FRAME_BITS'(release_now);
       frames_in_use <= in_use_next;
       alloc_valid <= in_use_next != (FRAME_BITS + 1)'(FRAMES);
@@ -89,11 +100,22 @@ module pbc_frame_alloc
     end
   end
 
-  // count the tile parts still to be written
-  always_ff @(posedge clk) begin
+  // take the allocated frame and count its tile parts
+  assign parts_enable = alloc_take | gather_tile_done | lanes_tiles_done | ~rst_n;
+
+  pbc_clock_gate u_parts_gate (
+    .clk        (clk),
+    .enable     (parts_enable),
+    .test_enable(test_en),
+    .gated_clk  (parts_clk)
+  );
+
+  always_ff @(posedge parts_clk) begin
     if (!rst_n) begin
+      alloc_frame <= '0;
       parts_left <= '0;
     end else begin
+      alloc_frame <= alloc_frame + FRAME_BITS'(alloc_take);
       for (int f = 0; f < FRAMES; f++) begin
         if (alloc_take && (alloc_frame == FRAME_BITS'(f))) begin
           parts_left[f] <= BLOCK_PARTS;
@@ -109,24 +131,43 @@ module pbc_frame_alloc
   // number the blocks and place them
   assign block_base = done_base_load ? done_base : next_base;
 
-  always_ff @(posedge clk) begin
+  assign number_enable = done_take | ~rst_n;
+
+  pbc_clock_gate u_number_gate (
+    .clk        (clk),
+    .enable     (number_enable),
+    .test_enable(test_en),
+    .gated_clk  (number_clk)
+  );
+
+  always_ff @(posedge number_clk) begin
     if (!rst_n) begin
       block_number <= '0;
       next_base <= '0;
-    end else if (done_take) begin
+    end else begin
       block_number <= block_number + 32'd1;
       next_base <= block_base + ADDR_BITS'(done_record_beats);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done_take) begin
-      desc[done_frame].block_number <= block_number;
-      desc[done_frame].base_addr <= block_base;
-      desc[done_frame].vertex_count <= done_vertex_count;
-      desc[done_frame].triangle_count <= done_triangle_count;
-      desc[done_frame].group_count <= done_group_count;
-      desc[done_frame].tile_triangles <= done_tile_triangles;
+  // describe the block in its own frame
+  for (genvar f = 0; f < FRAMES; f++) begin : gen_desc
+    assign desc_enable[f] = done_take & (done_frame == FRAME_BITS'(f));
+
+    pbc_clock_gate u_desc_gate (
+      .clk        (clk),
+      .enable     (desc_enable[f]),
+      .test_enable(test_en),
+      .gated_clk  (desc_clk[f])
+    );
+
+    always_ff @(posedge desc_clk[f]) begin
+      desc[f].block_number <= block_number;
+      desc[f].base_addr <= block_base;
+      desc[f].vertex_count <= done_vertex_count;
+      desc[f].triangle_count <= done_triangle_count;
+      desc[f].group_count <= done_group_count;
+      desc[f].tile_triangles <= done_tile_triangles;
     end
   end
 

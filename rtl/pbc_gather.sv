@@ -109,6 +109,7 @@ module pbc_gather
   logic [ADDR_BITS-1:0]                          fetch_base;
   logic [31:0]                                   fetch_number;
   logic [VERTEX_COUNT_BITS-1:0]                  fetch_vertices;
+  logic                                          fetch_clk;
 
   // keep slots
   logic [KEEP_SLOTS-1:0][MAX_VERTICES-1:0]       slot_keep;
@@ -120,6 +121,12 @@ module pbc_gather
   logic [SLOT_BITS-1:0]                          slot_head;
   logic [SLOT_BITS:0]                            slots_used;
   logic [SLOT_BITS:0]                            slots_filled;
+  logic [KEEP_SLOTS-1:0]                         slot_clk;
+  logic [KEEP_SLOTS-1:0]                         keep_clk;
+  logic [MAX_VERTICES-1:0]                       head_keep;
+  logic [FRAME_BITS-1:0]                         head_frame;
+  logic [TILE_BITS-1:0]                          head_tile;
+  logic [TRIANGLE_COUNT_BITS-1:0]                head_triangles;
 
   // next tile
   logic                                          next_valid;
@@ -130,6 +137,7 @@ module pbc_gather
   logic [VERTEX_COUNT_BITS-1:0]                  next_vertices;
   logic [INDEX_BEAT_COUNT_BITS-1:0]              next_index_beats;
   logic                                          next_load;
+  logic                                          next_clk;
 
   // beat engine
   logic                                          in_vertices;
@@ -155,14 +163,18 @@ module pbc_gather
   logic [6:0][MAX_VERTICES-1:0]                  spread;
   logic [MAX_VERTICES-1:0]                       lowest;
   logic [VERTEX_INDEX_BITS-1:0]                  lowest_slot;
+  logic                                          issue_clk;
+  logic                                          record_clk;
+  logic                                          block_clk;
 
-  // pipeline stages
-  beat_t                                         issue_beat;
+  // Each beat's valid runs on the free clock and its fields on a gate. Mark
+  // the beats for splitting, so the simulator schedules the two parts apart.
+  beat_t                                         issue_beat /* verilator split_var */;
   logic [VERTEX_INDEX_BITS-1:0]                  issue_slot;
   logic [VERTEX_COUNT_BITS-1:0]                  issue_limit;
   logic                                          issue_read;
-  beat_t                                         access_beat;
-  beat_t                                         data_beat;
+  beat_t                                         access_beat /* verilator split_var */;
+  beat_t                                         data_beat /* verilator split_var */;
   logic                                          pair_valid;
   logic                                          pair_start;
   logic [ADDR_BITS-1:0]                          pair_addr;
@@ -176,6 +188,12 @@ module pbc_gather
   logic [PAIRS-1:0][VERTEX_BITS-1:0]             pair_data;
   logic [ROWS-1:0][VERTEX_BITS-1:0]              row_data;
   logic [63:0]                                   header_word;
+  logic                                          access_clk;
+  logic                                          data_clk;
+  logic                                          pair_stage_clk;
+  logic                                          output_clk;
+  logic                                          write_clk;
+  logic                                          address_clk;
 
   // fetch the keep vectors of the head block, tile by tile
   assign gk_req = gather_valid & (slots_used != (SLOT_BITS + 1)'(KEEP_SLOTS));
@@ -194,27 +212,44 @@ module pbc_gather
   // Copy the block's place and number at its first keep read, so the beat
   // engine never waits on the queue head. The fetch runs at most five tiles
   // ahead of the engine, so the copy is still there at the block's first header.
-  always_ff @(posedge clk) begin
-    if (fetch_grant && (fetch_tile == '0)) begin
-      fetch_frame <= gather_frame;
-      fetch_base <= gather_desc.base_addr;
-      fetch_number <= gather_desc.block_number;
-      fetch_vertices <= gather_desc.vertex_count;
-    end
+  pbc_clock_gate u_fetch_gate (
+    .clk        (clk),
+    .enable     (fetch_grant & (fetch_tile == '0)),
+    .test_enable(test_en),
+    .gated_clk  (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_frame <= gather_frame;
+    fetch_base <= gather_desc.base_addr;
+    fetch_number <= gather_desc.block_number;
+    fetch_vertices <= gather_desc.vertex_count;
   end
 
   // reserve a slot at the grant, fill it when the data returns
-  always_ff @(posedge clk) begin
-    if (fetch_grant) begin
-      slot_frame[slot_alloc] <= gather_frame;
-      slot_tile[slot_alloc] <= fetch_tile;
-      slot_triangles[slot_alloc] <= gather_desc.tile_triangles[fetch_tile];
-    end
-  end
+  for (genvar s = 0; s < KEEP_SLOTS; s++) begin : gen_slot
+    pbc_clock_gate u_slot_gate (
+      .clk        (clk),
+      .enable     (fetch_grant & (slot_alloc == SLOT_BITS'(s))),
+      .test_enable(test_en),
+      .gated_clk  (slot_clk[s])
+    );
 
-  always_ff @(posedge clk) begin
-    if (gk_rdata_valid) begin
-      slot_keep[slot_fill] <= gk_rdata;
+    always_ff @(posedge slot_clk[s]) begin
+      slot_frame[s] <= gather_frame;
+      slot_tile[s] <= fetch_tile;
+      slot_triangles[s] <= gather_desc.tile_triangles[fetch_tile];
+    end
+
+    pbc_clock_gate u_keep_gate (
+      .clk        (clk),
+      .enable     (gk_rdata_valid & (slot_fill == SLOT_BITS'(s))),
+      .test_enable(test_en),
+      .gated_clk  (keep_clk[s])
+    );
+
+    always_ff @(posedge keep_clk[s]) begin
+      slot_keep[s] <= gk_rdata;
     end
   end
 
@@ -251,15 +286,51 @@ module pbc_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_load) begin
-      next_keep <= slot_keep[slot_head];
-      next_frame <= slot_frame[slot_head];
-      next_tile <= slot_tile[slot_head];
-      next_triangles <= slot_triangles[slot_head];
-      next_vertices <= count_ones(slot_keep[slot_head]);
-      next_index_beats <= index_beats(slot_triangles[slot_head]);
-    end
+  // Read the head slot at constant indices. With a computed index the
+  // simulator treats the four slots as one register on four gated clocks.
+  always_comb begin
+    case (slot_head)
+      2'd0: begin
+        head_keep = slot_keep[0];
+        head_frame = slot_frame[0];
+        head_tile = slot_tile[0];
+        head_triangles = slot_triangles[0];
+      end
+      2'd1: begin
+        head_keep = slot_keep[1];
+        head_frame = slot_frame[1];
+        head_tile = slot_tile[1];
+        head_triangles = slot_triangles[1];
+      end
+      2'd2: begin
+        head_keep = slot_keep[2];
+        head_frame = slot_frame[2];
+        head_tile = slot_tile[2];
+        head_triangles = slot_triangles[2];
+      end
+      default: begin
+        head_keep = slot_keep[3];
+        head_frame = slot_frame[3];
+        head_tile = slot_tile[3];
+        head_triangles = slot_triangles[3];
+      end
+    endcase
+  end
+
+  pbc_clock_gate u_next_gate (
+    .clk        (clk),
+    .enable     (next_load),
+    .test_enable(test_en),
+    .gated_clk  (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_keep <= head_keep;
+    next_frame <= head_frame;
+    next_tile <= head_tile;
+    next_triangles <= head_triangles;
+    next_vertices <= count_ones(head_keep);
+    next_index_beats <= index_beats(head_triangles);
   end
 
   // count credits for FIFO entries and address runs
@@ -321,25 +392,48 @@ module pbc_gather
     end
   end
 
-  always_ff @(posedge clk) begin
+  pbc_clock_gate u_issue_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(test_en),
+    .gated_clk  (issue_clk)
+  );
+
+  // The gate opens on either kind of beat, so the else branch is the vertex beat.
+  always_ff @(posedge issue_clk) begin
     if (header_go) begin
       mask <= next_keep;
       remaining <= next_vertices;
-      frame <= next_frame;
       vertex_addr <= record_addr + ADDR_BITS'(next_index_beats) + 1'b1;
-      next_record <= record_addr + ADDR_BITS'(next_index_beats) + ADDR_BITS'(next_vertices) + 1'b1;
-    end else if (vertex_go) begin
+    end else begin
       mask <= mask & ~lowest;
       remaining <= remaining - 1'b1;
       vertex_addr <= vertex_addr + 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_go && tile_first) begin
-      block_number <= fetch_number;
-      vertex_limit <= fetch_vertices;
-    end
+  pbc_clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (header_go),
+    .test_enable(test_en),
+    .gated_clk  (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    frame <= next_frame;
+    next_record <= record_addr + ADDR_BITS'(next_index_beats) + ADDR_BITS'(next_vertices) + 1'b1;
+  end
+
+  pbc_clock_gate u_block_gate (
+    .clk        (clk),
+    .enable     (header_go & tile_first),
+    .test_enable(test_en),
+    .gated_clk  (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_number <= fetch_number;
+    vertex_limit <= fetch_vertices;
   end
 
   // report finished tiles
@@ -353,10 +447,8 @@ module pbc_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      gather_tile_frame <= header_go ? next_frame : frame;
-    end
+  always_ff @(posedge issue_clk) begin
+    gather_tile_frame <= header_go ? next_frame : frame;
   end
 
   // register the issued beat
@@ -368,21 +460,19 @@ module pbc_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      issue_beat.header <= header_go;
-      issue_beat.read <= ~header_go;
-      issue_beat.start <= issue_start;
-      issue_beat.frame <= header_go ? next_frame : frame;
-      issue_beat.addr <= header_go ? record_addr : vertex_addr;
-      issue_beat.fields.block_number <= header_number;
-      issue_beat.fields.tile <= next_tile;
-      issue_beat.fields.vertices <= next_vertices;
-      issue_beat.fields.triangles <= next_triangles;
-      issue_beat.fields.index_beats <= next_index_beats;
-      issue_slot <= lowest_slot;
-      issue_limit <= vertex_limit;
-    end
+  always_ff @(posedge issue_clk) begin
+    issue_beat.header <= header_go;
+    issue_beat.read <= ~header_go;
+    issue_beat.start <= issue_start;
+    issue_beat.frame <= header_go ? next_frame : frame;
+    issue_beat.addr <= header_go ? record_addr : vertex_addr;
+    issue_beat.fields.block_number <= header_number;
+    issue_beat.fields.tile <= next_tile;
+    issue_beat.fields.vertices <= next_vertices;
+    issue_beat.fields.triangles <= next_triangles;
+    issue_beat.fields.index_beats <= next_index_beats;
+    issue_slot <= lowest_slot;
+    issue_limit <= vertex_limit;
   end
 
   // Slots at or above the block's vertex count are not read, and go out as zero.
@@ -401,15 +491,32 @@ module pbc_gather
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A frame's address is used only while its enable is high, so it holds
+  // in the cycles with neither a write nor an issued beat.
+  pbc_clock_gate u_address_gate (
+    .clk        (clk),
+    .enable     (vw_valid | issue_beat.valid),
+    .test_enable(test_en),
+    .gated_clk  (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     for (int f = 0; f < FRAMES; f++) begin
       vram_addr[f] <= (vw_valid && (vw_frame == FRAME_BITS'(f))) ? vw_addr : issue_slot;
     end
   end
 
-  // The ingress holds vw_data between beats, so the write data register
-  // needs no enable.
-  always_ff @(posedge clk) begin
+  // Load the write data only with a write, so it keeps the last written
+  // vertex rather than following vw_data. The frames read it only with
+  // write enable high.
+  pbc_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (vw_valid),
+    .test_enable(test_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     vram_wdata <= vw_data;
   end
 
@@ -422,15 +529,20 @@ module pbc_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_beat.valid) begin
-      access_beat.header <= issue_beat.header;
-      access_beat.read <= issue_read;
-      access_beat.start <= issue_beat.start;
-      access_beat.frame <= issue_beat.frame;
-      access_beat.addr <= issue_beat.addr;
-      access_beat.fields <= issue_beat.fields;
-    end
+  pbc_clock_gate u_access_gate (
+    .clk        (clk),
+    .enable     (issue_beat.valid),
+    .test_enable(test_en),
+    .gated_clk  (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_beat.header <= issue_beat.header;
+    access_beat.read <= issue_read;
+    access_beat.start <= issue_beat.start;
+    access_beat.frame <= issue_beat.frame;
+    access_beat.addr <= issue_beat.addr;
+    access_beat.fields <= issue_beat.fields;
   end
 
   // carry the beat beside the read data
@@ -446,16 +558,21 @@ module pbc_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_beat.valid) begin
-      data_beat.header <= access_beat.header;
-      data_beat.read <= access_beat.read;
-      data_beat.start <= access_beat.start;
-      data_beat.frame <= access_beat.frame;
-      data_beat.addr <= access_beat.addr;
-      data_beat.fields <= access_beat.fields;
-      capture_odd <= {PAIRS{access_beat.frame[0]}};
-    end
+  pbc_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (access_beat.valid),
+    .test_enable(test_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_beat.header <= access_beat.header;
+    data_beat.read <= access_beat.read;
+    data_beat.start <= access_beat.start;
+    data_beat.frame <= access_beat.frame;
+    data_beat.addr <= access_beat.addr;
+    data_beat.fields <= access_beat.fields;
+    capture_odd <= {PAIRS{access_beat.frame[0]}};
   end
 
   // Each pair of frames has its own read register in the channel between
@@ -483,16 +600,21 @@ module pbc_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_beat.valid) begin
-      pair_start <= data_beat.start;
-      pair_addr <= data_beat.addr;
-      pair_fields <= data_beat.fields;
-      pair_take_header <= data_beat.header;
-      for (int r = 0; r < ROWS; r++) begin
-        pair_odd[r] <= data_beat.frame[1];
-        pair_take_row[r] <= data_beat.read & (data_beat.frame[2] == r[0]);
-      end
+  pbc_clock_gate u_pair_gate (
+    .clk        (clk),
+    .enable     (data_beat.valid),
+    .test_enable(test_en),
+    .gated_clk  (pair_stage_clk)
+  );
+
+  always_ff @(posedge pair_stage_clk) begin
+    pair_start <= data_beat.start;
+    pair_addr <= data_beat.addr;
+    pair_fields <= data_beat.fields;
+    pair_take_header <= data_beat.header;
+    for (int r = 0; r < ROWS; r++) begin
+      pair_odd[r] <= data_beat.frame[1];
+      pair_take_row[r] <= data_beat.read & (data_beat.frame[2] == r[0]);
     end
   end
 
@@ -520,14 +642,19 @@ module pbc_gather
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      fifo_in_start <= pair_start;
-      fifo_in_addr <= pair_addr;
-      fifo_in_data <= ({BEAT_BITS{pair_take_row[0]}} & row_data[0])
-          | ({BEAT_BITS{pair_take_row[1]}} & row_data[1])
-          | {{(BEAT_BITS - 64){1'b0}}, {64{pair_take_header}} & header_word};
-    end
+  pbc_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (pair_valid),
+    .test_enable(test_en),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    fifo_in_start <= pair_start;
+    fifo_in_addr <= pair_addr;
+    fifo_in_data <= ({BEAT_BITS{pair_take_row[0]}} & row_data[0])
+        | ({BEAT_BITS{pair_take_row[1]}} & row_data[1])
+        | {{(BEAT_BITS - 64){1'b0}}, {64{pair_take_header}} & header_word};
   end
 
   assign fifo_in_pending = issue_beat.valid | access_beat.valid | data_beat.valid | pair_valid | fifo_in_valid;

@@ -5,6 +5,7 @@ module pbc_ingress
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_en,
   input  logic                           port_rst_n,
 
   // configuration
@@ -81,7 +82,11 @@ module pbc_ingress
   logic                           end_tag;
 
   // triangle queue to the union unit, each entry tagged with its block
+  // Each entry has a gated clock of its own, which the linter reports as a
+  // second driver of the array.
+  // verilator lint_off MULTIDRIVEN
   logic [QUEUE_DEPTH-1:0][TRIANGLE_USED_BITS:0] queue;
+  // verilator lint_on MULTIDRIVEN
   logic [QUEUE_BITS-1:0]          queue_write;
   logic [QUEUE_BITS-1:0]          queue_read;
   logic [QUEUE_BITS:0]            queue_count;
@@ -107,6 +112,16 @@ module pbc_ingress
   logic                           vertex_ready;
   logic                           triangle_ready;
 
+  // clock gates
+  logic                           block_enable;
+  logic                           block_clk;
+  logic                           start_clk;
+  logic                           vertex_clk;
+  logic                           triangle_clk;
+  logic [QUEUE_DEPTH-1:0]         entry_enable;
+  logic [QUEUE_DEPTH-1:0]         entry_clk;
+  logic                           end_clk;
+
   assign vertex_take = vin_valid & vin_ready;
   assign triangle_take = tin_valid & tin_ready;
 
@@ -119,7 +134,16 @@ module pbc_ingress
   assign block_complete = vertex_done & triangle_done & (~end_full | end_take);
 
   // track the block
-  always_ff @(posedge clk) begin
+  assign block_enable = vertex_take | triangle_take | block_complete | ~rst_n;
+
+  pbc_clock_gate u_block_gate (
+    .clk        (clk),
+    .enable     (block_enable),
+    .test_enable(test_en),
+    .gated_clk  (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (!rst_n) begin
       started <= 1'b0;
       vertex_done <= 1'b0;
@@ -144,10 +168,15 @@ module pbc_ingress
   end
 
   // claim the frame at the first beat
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      frame <= alloc_frame;
-    end
+  pbc_clock_gate u_start_gate (
+    .clk        (clk),
+    .enable     (block_start),
+    .test_enable(test_en),
+    .gated_clk  (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    frame <= alloc_frame;
   end
 
   always_ff @(posedge clk) begin
@@ -170,11 +199,9 @@ module pbc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      block_base_load <= base_pending | cfg_base_load;
-      block_base <= cfg_out_base;
-    end
+  always_ff @(posedge start_clk) begin
+    block_base_load <= base_pending | cfg_base_load;
+    block_base <= cfg_out_base;
   end
 
   // compute the readies for the next cycle
@@ -221,12 +248,17 @@ module pbc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (vertex_take) begin
-      vw_frame <= started ? frame : alloc_frame;
-      vw_addr <= vertex_count[VERTEX_INDEX_BITS-1:0];
-      vw_data <= vin_data;
-    end
+  pbc_clock_gate u_vertex_gate (
+    .clk        (clk),
+    .enable     (vertex_take),
+    .test_enable(test_en),
+    .gated_clk  (vertex_clk)
+  );
+
+  always_ff @(posedge vertex_clk) begin
+    vw_frame <= started ? frame : alloc_frame;
+    vw_addr <= vertex_count[VERTEX_INDEX_BITS-1:0];
+    vw_data <= vin_data;
   end
 
   // write the triangle frame
@@ -238,12 +270,17 @@ module pbc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (triangle_take) begin
-      tw_frame <= started ? frame : alloc_frame;
-      tw_addr <= triangle_count[TRIANGLE_INDEX_BITS-1:0];
-      tw_data <= tin_data;
-    end
+  pbc_clock_gate u_triangle_gate (
+    .clk        (clk),
+    .enable     (triangle_take),
+    .test_enable(test_en),
+    .gated_clk  (triangle_clk)
+  );
+
+  always_ff @(posedge triangle_clk) begin
+    tw_frame <= started ? frame : alloc_frame;
+    tw_addr <= triangle_count[TRIANGLE_INDEX_BITS-1:0];
+    tw_data <= tin_data;
   end
 
   // queue the triangles for the union unit
@@ -251,9 +288,18 @@ module pbc_ingress
   assign queue_pop = tri_valid & tri_ready;
   assign queue_head_tag = queue[queue_read][TRIANGLE_USED_BITS];
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write] <= {block_tag, tin_data[TRIANGLE_USED_BITS-1:0]};
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue
+    assign entry_enable[i] = triangle_keep & (queue_write == QUEUE_BITS'(i));
+
+    pbc_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (entry_enable[i]),
+      .test_enable(test_en),
+      .gated_clk  (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      queue[i] <= {block_tag, tin_data[TRIANGLE_USED_BITS-1:0]};
     end
   end
 
@@ -283,15 +329,20 @@ module pbc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_complete) begin
-      end_tag <= block_tag;
-      end_frame <= frame;
-      end_vertex_count <= vertex_count;
-      end_triangle_count <= triangle_count;
-      end_base_load <= block_base_load;
-      end_base <= block_base;
-    end
+  pbc_clock_gate u_end_gate (
+    .clk        (clk),
+    .enable     (block_complete),
+    .test_enable(test_en),
+    .gated_clk  (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    end_tag <= block_tag;
+    end_frame <= frame;
+    end_vertex_count <= vertex_count;
+    end_triangle_count <= triangle_count;
+    end_base_load <= block_base_load;
+    end_base <= block_base;
   end
 
   assign end_valid = end_full & ~((queue_count != '0) & (queue_head_tag == end_tag));

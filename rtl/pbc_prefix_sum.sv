@@ -8,6 +8,7 @@ module pbc_prefix_sum
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      test_en,
 
   // blocks from the frame allocator
   input  logic                                      pass_valid,
@@ -73,6 +74,7 @@ module pbc_prefix_sum
   logic [SUM_BITS-1:0]                    index_beat_sum;
   logic                                   block_has_job;
   logic                                   next_bank;
+  logic                                   pending_clk;
 
   // pass being filled
   logic                                   issue_open;
@@ -84,6 +86,7 @@ module pbc_prefix_sum
   logic                                   issue_bank;
   logic [GROUP_COUNT_BITS-1:0]            issue_groups;
   logic                                   issue_last_pass;
+  logic                                   issue_clk;
 
   // pass start
   logic                                   start_issue;
@@ -104,16 +107,22 @@ module pbc_prefix_sum
   job_t                                   data_job;
   logic                                   data_permit;
   logic                                   data_taken;
+  logic                                   keep_read_clk;
+  logic                                   data_clk;
 
   // keep word queue, entry 0 is walked
   logic [1:0]                             queue_count;
+
+  // Each entry is written on its own gated clock, which the linter reports
+  // as several drivers of one array.
+  // verilator lint_off MULTIDRIVEN
   logic [QUEUE_DEPTH-1:0][MAX_VERTICES-1:0] queue_word;
   job_t [QUEUE_DEPTH-1:0]                 queue_job;
+  // verilator lint_on MULTIDRIVEN
   logic [QUEUE_DEPTH-1:0]                 queue_permit;
   logic [QUEUE_DEPTH-1:0][MAX_VERTICES-1:0] word_shifted;
   job_t [QUEUE_DEPTH-1:0]                 job_shifted;
   logic [QUEUE_DEPTH-1:0]                 permit_shifted;
-  logic [QUEUE_DEPTH-1:0][MAX_VERTICES-1:0] next_word;
   job_t [QUEUE_DEPTH-1:0]                 next_job;
   logic [QUEUE_DEPTH-1:0]                 next_permit;
   logic [1:0]                             count_after_pop;
@@ -132,6 +141,8 @@ module pbc_prefix_sum
   logic [REMAINING_BITS-1:0]              walk_left;
   logic                                   walked;
   logic                                   move;
+  logic                                   walk_clk;
+  logic                                   fill_clk;
 
   // address writes
   logic                                   finished_valid;
@@ -142,6 +153,9 @@ module pbc_prefix_sum
   logic [VERTEX_COUNT_BITS-1:0]           finished_vertices;
   logic [VERTEX_SUM_BITS-1:0]             vertex_sum;
   logic [VERTEX_SUM_BITS-1:0]             vertex_base;
+  logic                                   finished_clk;
+  logic                                   address_clk;
+  logic                                   tables_clk;
 
   logic                                   unused_desc;
 
@@ -182,7 +196,16 @@ module pbc_prefix_sum
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens on a register-only superset of start_issue, because move
+  // comes late from the walk adders. A move needs an open pass with no tile left.
+  pbc_clock_gate u_issue_gate (
+    .clk        (clk),
+    .enable     (pass_valid & (~issue_open | (issue_pending == '0))),
+    .test_enable(test_en),
+    .gated_clk  (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (start_issue) begin
       issue_frame <= pass_frame;
       issue_triangles <= pass_desc.triangle_count;
@@ -219,7 +242,15 @@ module pbc_prefix_sum
     new_job.first_of_block = ~block_has_job;
   end
 
-  always_ff @(posedge clk) begin
+  // open on a superset of both loads
+  pbc_clock_gate u_pending_gate (
+    .clk        (clk),
+    .enable     (pass_valid | issue_open),
+    .test_enable(test_en),
+    .gated_clk  (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (start_issue) begin
       issue_pending <= start_pending;
     end else if (issue_now) begin
@@ -229,7 +260,7 @@ module pbc_prefix_sum
 
   // Addresses take the headers and index beats of earlier tiles here, and
   // their vertices once the walk has counted them.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pending_clk) begin
     if (start_issue && (block_pass == '0)) begin
       index_beat_sum <= '0;
       block_has_job <= 1'b0;
@@ -256,11 +287,26 @@ module pbc_prefix_sum
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_now) begin
-      sum_raddr <= {issue_frame, job_tile};
-      read_job <= new_job;
-    end
+  pbc_clock_gate u_keep_read_gate (
+    .clk        (clk),
+    .enable     (issue_now),
+    .test_enable(test_en),
+    .gated_clk  (keep_read_clk)
+  );
+
+  always_ff @(posedge keep_read_clk) begin
+    sum_raddr <= {issue_frame, job_tile};
+    read_job <= new_job;
+  end
+
+  pbc_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (sum_read),
+    .test_enable(test_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data_job <= read_job;
   end
 
@@ -318,11 +364,9 @@ module pbc_prefix_sum
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      next_word[i] = queue_word[i];
       next_job[i] = queue_job[i];
       next_permit[i] = queue_permit[i];
       if (walk_pop) begin
-        next_word[i] = word_shifted[i];
         next_job[i] = job_shifted[i];
         next_permit[i] = permit_shifted[i];
       end
@@ -330,7 +374,6 @@ module pbc_prefix_sum
         next_permit[i] = 1'b1;
       end
       if (data_valid && (count_after_pop == 2'(i))) begin
-        next_word[i] = keep_rdata;
         next_job[i] = data_job;
         next_permit[i] = data_permit | data_taken;
       end
@@ -347,9 +390,39 @@ module pbc_prefix_sum
     end
   end
 
-  always_ff @(posedge clk) begin
-    queue_word <= next_word;
-    queue_job <= next_job;
+  // Each entry opens when it shifts or takes the read word. The last entry
+  // shifts onto itself, so its gate leaves out walk_pop.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue
+    logic entry_load;
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_load = data_valid & (count_after_pop == 2'(i));
+    assign entry_enable = entry_load | ((i < QUEUE_DEPTH - 1) & walk_pop);
+
+    pbc_clock_gate u_queue_gate (
+      .clk        (clk),
+      .enable     (entry_enable),
+      .test_enable(test_en),
+      .gated_clk  (entry_clk)
+    );
+
+    if (i == QUEUE_DEPTH - 1) begin : gen_load
+      always_ff @(posedge entry_clk) begin
+        queue_word[i] <= keep_rdata;
+        queue_job[i] <= data_job;
+      end
+    end else begin : gen_shift
+      always_ff @(posedge entry_clk) begin
+        if (entry_load) begin
+          queue_word[i] <= keep_rdata;
+          queue_job[i] <= data_job;
+        end else begin
+          queue_word[i] <= word_shifted[i];
+          queue_job[i] <= job_shifted[i];
+        end
+      end
+    end
   end
 
   // walk eight slots per cycle
@@ -365,14 +438,21 @@ module pbc_prefix_sum
     byte_ones = below;
   end
 
-  always_ff @(posedge clk) begin
+  pbc_clock_gate u_walk_gate (
+    .clk        (clk),
+    .enable     (walk | ~rst_n),
+    .test_enable(test_en),
+    .gated_clk  (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (!rst_n) begin
       group <= '0;
       base <= '0;
     end else if (walk_pop) begin
       group <= '0;
       base <= '0;
-    end else if (walk) begin
+    end else begin
       group <= group + 1'b1;
       base <= base + VERTEX_COUNT_BITS'(byte_ones);
     end
@@ -388,20 +468,35 @@ module pbc_prefix_sum
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk) begin
-      fill_lane <= queue_job[0].lane;
-      fill_bank <= queue_job[0].bank;
-      fill_group <= group;
-      fill_entries <= entries;
-    end
-    if (walk_pop) begin
-      finished_lane <= queue_job[0].lane;
-      finished_bank <= queue_job[0].bank;
-      finished_address <= queue_job[0].address;
-      finished_first_of_block <= queue_job[0].first_of_block;
-      finished_vertices <= base + VERTEX_COUNT_BITS'(byte_ones);
-    end
+  // table writes
+  pbc_clock_gate u_fill_gate (
+    .clk        (clk),
+    .enable     (walk),
+    .test_enable(test_en),
+    .gated_clk  (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_lane <= queue_job[0].lane;
+    fill_bank <= queue_job[0].bank;
+    fill_group <= group;
+    fill_entries <= entries;
+  end
+
+  // finished lane
+  pbc_clock_gate u_finished_gate (
+    .clk        (clk),
+    .enable     (walk_pop),
+    .test_enable(test_en),
+    .gated_clk  (finished_clk)
+  );
+
+  always_ff @(posedge finished_clk) begin
+    finished_lane <= queue_job[0].lane;
+    finished_bank <= queue_job[0].bank;
+    finished_address <= queue_job[0].address;
+    finished_first_of_block <= queue_job[0].first_of_block;
+    finished_vertices <= base + VERTEX_COUNT_BITS'(byte_ones);
   end
 
   // address writes
@@ -415,13 +510,18 @@ module pbc_prefix_sum
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finished_valid) begin
-      config_lane <= finished_lane;
-      config_bank <= finished_bank;
-      config_address <= finished_address + ADDR_BITS'(vertex_base);
-      vertex_sum <= vertex_base + VERTEX_SUM_BITS'(finished_vertices);
-    end
+  pbc_clock_gate u_address_gate (
+    .clk        (clk),
+    .enable     (finished_valid),
+    .test_enable(test_en),
+    .gated_clk  (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    config_lane <= finished_lane;
+    config_bank <= finished_bank;
+    config_address <= finished_address + ADDR_BITS'(vertex_base);
+    vertex_sum <= vertex_base + VERTEX_SUM_BITS'(finished_vertices);
   end
 
   // Hand the pass over while at most five walk cycles are left. Its first
@@ -463,14 +563,21 @@ module pbc_prefix_sum
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      tables_frame <= issue_frame;
-      tables_triangles <= issue_triangles;
-      tables_vertices <= issue_vertices;
-      tables_pass <= issue_pass;
-      tables_bank <= issue_bank;
-    end
+  // Follow the open pass while no tables are offered. The move that sets
+  // tables_valid loads them at its edge, and the closed gate then holds them.
+  pbc_clock_gate u_tables_gate (
+    .clk        (clk),
+    .enable     (~tables_valid),
+    .test_enable(test_en),
+    .gated_clk  (tables_clk)
+  );
+
+  always_ff @(posedge tables_clk) begin
+    tables_frame <= issue_frame;
+    tables_triangles <= issue_triangles;
+    tables_vertices <= issue_vertices;
+    tables_pass <= issue_pass;
+    tables_bank <= issue_bank;
   end
 
 endmodule

@@ -55,6 +55,8 @@ module pbc_regs (
   logic [31:0] read_value;
   logic       config_clk;
   logic       reset_send;
+  logic       read_phase;
+  logic       rdata_clk;
 
   // decode the address phase
   assign transfer = hsel & hready & htrans[1];
@@ -88,15 +90,32 @@ module pbc_regs (
     if (!hresetn) begin
       write_ctrl <= 1'b0;
       write_base <= 1'b0;
-      hrdata <= 32'd0;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
+      read_phase <= 1'b0;
     end else begin
       write_ctrl <= okay_write && (index == CTRL);
       write_base <= okay_write && (index == OUT_BASE);
-      hrdata <= okay_read ? read_value : 32'd0;
       hreadyout <= ~bad_transfer;
       hresp <= bad_transfer | ~hreadyout;
+      read_phase <= okay_read;
+    end
+  end
+
+  // Open the read data gate for a read and for the cycle after it, in which
+  // hrdata returns to 0.
+  pbc_clock_gate u_rdata_gate (
+    .clk        (hclk),
+    .enable     (okay_read | read_phase | ~hresetn),
+    .test_enable(test_en),
+    .gated_clk  (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (!hresetn) begin
+      hrdata <= 32'd0;
+    end else begin
+      hrdata <= okay_read ? read_value : 32'd0;
     end
   end
 

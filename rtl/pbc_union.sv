@@ -58,10 +58,12 @@ module pbc_union
   logic                                   shift_next;
   logic                                   tri_take;
   logic                                   end_take;
+  logic                                   copy_clk;
 
   // stage 1
   logic                                   s1_valid;
   triangle_t                              s1_triangle;
+  logic                                   triangle_clk;
 
   // stage 2 decode
   logic [TILES-1:0]                       tile_hit;
@@ -76,6 +78,7 @@ module pbc_union
   logic [QUADRANTS-1:0]                   quadrant_enable;
   logic [QUADRANTS-1:0]                   quadrant_shift;
   logic [QUADRANTS-1:0]                   quadrant_clk;
+  logic                                   stage_clk;
 
   // stage 2 for the counters
   logic                                   s2_valid;
@@ -86,12 +89,16 @@ module pbc_union
   logic [TILES-1:0][TRIANGLE_COUNT_BITS-1:0] tile_count;
   logic                                   any_kept;
   logic [VERTEX_INDEX_BITS-1:0]           top_index;
+  logic                                   count_clk;
+  logic                                   done_clk;
+  logic                                   end_clk;
 
   // copy-out
   logic [MAX_VERTICES-1:0]                column;
   logic                                   sum_last;
   logic [VERTEX_COUNT_BITS-1:0]           sum_vertices;
   logic [INDEX_BEAT_COUNT_BITS-1:0]       sum_index_beats;
+  logic                                   record_clk;
 
   // count the set bits of a keep vector
   function automatic logic [VERTEX_COUNT_BITS-1:0] count_ones(input logic [MAX_VERTICES-1:0] bits);
@@ -154,10 +161,18 @@ module pbc_union
     end
   end
 
-  always_ff @(posedge clk) begin
+  // copy-out position and keep writes
+  pbc_clock_gate u_copy_gate (
+    .clk        (clk),
+    .enable     (start_copy | (state == COPY)),
+    .test_enable(test_en),
+    .gated_clk  (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (start_copy) begin
       copy_tile <= '0;
-    end else if (state == COPY) begin
+    end else begin
       copy_tile <= copy_tile + 1'b1;
     end
   end
@@ -171,10 +186,15 @@ module pbc_union
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tri_take) begin
-      s1_triangle <= tri_data;
-    end
+  pbc_clock_gate u_triangle_gate (
+    .clk        (clk),
+    .enable     (tri_take),
+    .test_enable(test_en),
+    .gated_clk  (triangle_clk)
+  );
+
+  always_ff @(posedge triangle_clk) begin
+    s1_triangle <= tri_data;
   end
 
   // decode the box
@@ -197,8 +217,16 @@ module pbc_union
   assign pair_top = (s1_triangle.i1 > s1_triangle.i0) ? s1_triangle.i1 : s1_triangle.i0;
   assign s1_top = (s1_triangle.i2 > pair_top) ? s1_triangle.i2 : pair_top;
 
-  // stage 2, one copy per quadrant
-  always_ff @(posedge clk) begin
+  // stage 2, loaded only behind a valid triangle
+  pbc_clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (s1_valid),
+    .test_enable(test_en),
+    .gated_clk  (stage_clk)
+  );
+
+  // copy the decode per quadrant
+  always_ff @(posedge stage_clk) begin
     for (int q = 0; q < QUADRANTS; q++) begin
       quadrant_vertex[q] <= vertex_hit[q * QUADRANT_VERTICES +: QUADRANT_VERTICES];
       quadrant_hit[q] <= tile_hit;
@@ -226,7 +254,7 @@ module pbc_union
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     s2_hit <= tile_hit;
     s2_top <= s1_top;
   end
@@ -260,11 +288,18 @@ module pbc_union
   end
 
   // stage 3, the counters
-  always_ff @(posedge clk) begin
+  pbc_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (start_copy | s2_valid),
+    .test_enable(test_en),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (start_copy) begin
       tile_count <= '0;
       any_kept <= 1'b0;
-    end else if (s2_valid) begin
+    end else begin
       for (int t = 0; t < TILES; t++) begin
         tile_count[t] <= tile_count[t] + TRIANGLE_COUNT_BITS'(s2_hit[t]);
       end
@@ -276,25 +311,35 @@ module pbc_union
   end
 
   // block end fields
-  always_ff @(posedge clk) begin
-    if (end_take) begin
-      done_frame <= end_frame;
-      done_vertex_count <= end_vertex_count;
-      done_triangle_count <= end_triangle_count;
-      done_base_load <= end_base_load;
-      done_base <= end_base;
-    end
+  pbc_clock_gate u_end_gate (
+    .clk        (clk),
+    .enable     (end_take),
+    .test_enable(test_en),
+    .gated_clk  (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    done_frame <= end_frame;
+    done_vertex_count <= end_vertex_count;
+    done_triangle_count <= end_triangle_count;
+    done_base_load <= end_base_load;
+    done_base <= end_base;
   end
 
   // take the counts at the start of the copy-out
-  always_ff @(posedge clk) begin
-    if (start_copy) begin
-      done_tile_triangles <= tile_count;
-      if (any_kept) begin
-        done_group_count <= GROUP_COUNT_BITS'(top_index[VERTEX_INDEX_BITS-1:3]) + 1'b1;
-      end else begin
-        done_group_count <= '0;
-      end
+  pbc_clock_gate u_done_gate (
+    .clk        (clk),
+    .enable     (start_copy),
+    .test_enable(test_en),
+    .gated_clk  (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    done_tile_triangles <= tile_count;
+    if (any_kept) begin
+      done_group_count <= GROUP_COUNT_BITS'(top_index[VERTEX_INDEX_BITS-1:3]) + 1'b1;
+    end else begin
+      done_group_count <= '0;
     end
   end
 
@@ -307,7 +352,7 @@ module pbc_union
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     sum_last <= copy_last;
     keep_waddr <= {done_frame, copy_tile};
     keep_wdata <= column;
@@ -316,10 +361,17 @@ module pbc_union
   end
 
   // add up the record lengths
-  always_ff @(posedge clk) begin
+  pbc_clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (start_copy | keep_we),
+    .test_enable(test_en),
+    .gated_clk  (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (start_copy) begin
       done_record_beats <= '0;
-    end else if (keep_we) begin
+    end else begin
       done_record_beats <= done_record_beats + RECORD_BEATS_BITS'(sum_vertices) + RECORD_BEATS_BITS'(sum_index_beats) + 1'b1;
     end
   end

@@ -10,6 +10,7 @@ write_copy(
     [
         ("assign done_push = pop & head.last;", "assign done_push = pop & head.first;"),
         ("+ DONE_BITS'(lane_done[l])", "+ DONE_BITS'(lane_credit[l])"),
+        ("(lane_done != '0) | done_push", "(lane_credit != '0) | done_push"),
     ],
     __doc__,
     "rtl/pbc_broadcast.sv: passes complete at a lane beat, not after their last record",

@@ -81,10 +81,15 @@ module broadcast_reads
   logic [FRAMES-1:0]                    tram_ce;
   logic [FRAMES-1:0][TRIANGLE_BITS-1:0] tram_rdata;
   logic                                 unused_stuck;
+  logic                                 test_en;
 
   // assert reset in the first cycle
   always_ff @(posedge clk) started <= 1'b1;
   assign run_n = rst_n & started;
+
+  // Keep the clock gates out of test mode, in which every gated register
+  // loads in every cycle.
+  assign test_en = 1'b0;
 
   // The ingress never writes the frame that is being read, which the
   // broadcast asserts. Drop such a write, because the RTL is read here

@@ -26,9 +26,9 @@ LEVEL = "(own_level != LEVEL_NONE)"
 STUCK_PORT = (10, "input  logic                                       rst_n,",
               "input  logic                                       rst_n,\n"
               "  input  logic [FRAMES-1:0]                          stuck,")
-STUCK_CE = (209, "(tw_valid & (tw_frame == FRAME_BITS'(f)))",
+STUCK_CE = (238, "(tw_valid & (tw_frame == FRAME_BITS'(f)))",
             "(tw_valid & (stuck[f] | (tw_frame == FRAME_BITS'(f))))")
-STUCK_WE = (210, "tw_valid & (tw_frame == FRAME_BITS'(f));",
+STUCK_WE = (239, "tw_valid & (tw_frame == FRAME_BITS'(f));",
             "tw_valid & (stuck[f] | (tw_frame == FRAME_BITS'(f)));")
 
 CASES = {
@@ -61,7 +61,7 @@ CASES = {
         "kind": "seq",
         "wrapper": "broadcast_reads.sv",
         "top": "broadcast_reads",
-        "reference": [PKG, BROADCAST],
+        "reference": [PKG, *GATE_FILES, BROADCAST],
         "file": BROADCAST,
         "rename": ("module pbc_broadcast", "module pbc_broadcast_mutant"),
         "mutant_defines": ["BROADCAST_MUTANT"],
