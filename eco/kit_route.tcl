@@ -54,8 +54,17 @@ for {set round 1} {$overflow > 0 && $round <= 3} {incr round} {
   set overflow [overflow_count $congestion]
   puts "global route: $overflow overflowing gcell edges"
 }
+
+# Go on to detailed routing over a track of excess at most
+# The global router counts capacity without the share of each layer that the layer adjustments hold back for
+# the detailed router, so an edge a track over still has free tracks. A larger excess stops the stage, and
+# the detailed route must end with no violation.
+set excess [overflow_excess $congestion]
+if {$overflow > 0 && $excess > 1} {
+  error "global route left $overflow overflowing gcell edges, up to $excess tracks over, so detailed routing is not started"
+}
 if {$overflow > 0} {
-  error "global route left $overflow overflowing gcell edges, so detailed routing is not started"
+  puts "global route: $overflow gcell edges at most $excess track over their capacity, inside the layers' reserve"
 }
 foreach name [signal_nets [dict values $relieved]] {
   dict set touched $name 1
@@ -79,7 +88,7 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
   clear_route_markers
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion
   set overflow [overflow_count $congestion]
-  if {$overflow > 0} {
+  if {$overflow > 0 && [overflow_excess $congestion] > 1} {
     error "the incremental global route left $overflow overflowing gcell edges"
   }
   foreach inst $moved {
@@ -95,7 +104,7 @@ if {$violations > 0 || $antenna_violations > 0} {
 # Write the summary
 set summary [open $folder/nampa_pbc.summary w]
 puts $summary "nets touched [dict size $touched], wires destroyed $destroyed, nets routed again $routed"
-puts $summary "overflowing gcell edges $overflow (first route $first_overflow)"
+puts $summary "overflowing gcell edges $overflow, at most [overflow_excess $congestion] track over (first route $first_overflow)"
 puts $summary "cells moved for relief [dict size $relieved], detailed routes repeated $repeats"
 puts $summary "router violations $violations"
 puts $summary "antenna violations $antenna_violations"

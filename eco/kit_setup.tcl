@@ -157,6 +157,21 @@ proc overflow_count {report} {
   return $count
 }
 
+# Largest number of tracks by which a gcell edge of a congestion report is over its capacity
+proc overflow_excess {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set excess 0
+  foreach {- capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    set excess [expr {max($excess, $usage - $capacity)}]
+  }
+  return $excess
+}
+
 # Report setup and hold at both corners
 proc slack_line {label} {
   return [format "%s: setup WNS %.1f ps at SS, %.1f ps at FF; hold WNS %.1f ps at SS, %.1f ps at FF; setup TNS %.1f ps at SS, hold TNS %.1f ps at FF" \
