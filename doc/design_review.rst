@@ -222,3 +222,49 @@ loads new data, and a copy without that wait passed. At 400 MHz the core's
 request synchronizer empties within one ``hclk`` cycle of a dropped request,
 so the wait is margin at the specified clocks rather than a fix that a test
 can show.
+
+Clock gating review
+===================
+
+The clock-gating plan of release 1.1 (plan, section Clock gating) was read
+against the specification, the interface specification and the release 1.0
+RTL before the RTL was changed. The reading worked every gate's enable, reset,
+scan and crossing case through by hand and found no functional fault, and
+recomputed the tightest enable budgets within the plan's error band. It found
+two faults in timing and scan closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - About 1,300 register-to-register transfers with no logic between
+       them now run between two gated branches of the tree, such as
+       ``vw_data`` to ``vram_wdata`` (256 bits), the gather's issue, access,
+       data and pair stages, the queue shifts of the prefix-sum and broadcast
+       units, and ``spare_*`` to ``pb_*`` (283 bits). At FF a scan flop's
+       clock-to-Q less its hold time and the 8 ps hold uncertainty leaves
+       about 13 ps of skew between the two branches, against 25.1 ps of
+       skew in run N, and the plan gave no hold budget for them.
+     - moderate
+     - The clock-tree stage repairs hold at FF after the tree is built
+       through the gates, and its hold-cell count is compared with run N's
+       1,659. Detailed routing starts only with hold met at FF.
+     - Run P: 2,144 hold cells at the clock-tree stage, hold met at FF
+       after the hold ECO (9.1 ps), sign-off hold at FF (``full11``)
+   * - 19
+     - The fall of ``scan_en`` from shift to capture reaches the SE pins of
+       the 151 gates untimed in every mode, since the functional mode holds
+       it at 0 and the shift mode at 1. A gate whose SE is still high at the
+       capture edge passes a clock that the pattern expects to be stopped.
+     - minor
+     - The scan section states the tester's margin: ``scan_en`` changes a
+       whole shift period (10 ns) ahead of the capture edge, against its
+       measured insertion delay to the SE pins.
+     - Run P: ``scan_en`` reaches the last SE pin of a gate after 1.44 ns
+       and of a flop after 1.54 ns at SS (plan, section Scan)

@@ -1848,6 +1848,22 @@ should check these first:
   read at the same edge at which another gate loads them (the union's masks
   from the mask stage, the gather's issue and record groups from ``next_*``),
   so hold must be checked between the branches once the tree is built.
+* Hold between sibling gated branches at FF. About 1,300 transfers have no
+  logic between two gated branches (``vw_data`` to ``vram_wdata``, the
+  gather's issue, access, data and pair stages, the queue shifts of the
+  prefix-sum and broadcast units, ``spare_*`` to ``pb_*``). A scan flop's
+  clock-to-Q less its hold time and the hold uncertainty leaves about 13 ps of
+  skew between the branches, so the clock-tree stage repairs hold at FF once
+  the tree stands, and its hold-cell count is compared with run N's 1,659.
+
+Run P, the first layout of this RTL, met every one of these before routing.
+At global route, with placement parasitics, the tightest enable was
+``pb_ready`` into ``u_out_gate`` at 82.4 ps, then ``u_vertex_gate`` (121.3 ps,
+through ``vin_valid``), the broadcast's ``u_done_gate`` (126.9 ps) and the
+ingress's ``u_block_gate`` (129.3 ps). Every other enable had more than
+139 ps, and every enable met hold at FF by 54 ps or more. The clock-tree stage
+added 2,144 hold cells, 485 more than run N, and the hold ECO after routing
+added 495.
 
 Power grid
 ==========
@@ -1912,6 +1928,13 @@ needs a lockup latch. The flops are swapped to scan flops by script after the
 floorplan, and the chains are stitched by location after global placement.
 ``scan_en`` gets a buffer tree. In ``shift`` every clock gate passes its clock,
 because its test enable is ``scan_en``.
+
+No mode times the fall of ``scan_en`` before a capture edge, since the
+functional mode holds it at 0 and the shift mode at 1. The tester must
+therefore lower ``scan_en`` at least one shift period (10 ns) ahead of the
+capture edge. In run P the buffer tree reaches the last SE pin of a clock gate
+1.44 ns after the port and the last SE pin of a flop 1.54 ns after it, at SS,
+so that period leaves more than 8 ns.
 
 Cells and Vt
 ============

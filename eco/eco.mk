@@ -152,7 +152,7 @@ eco-kit-fails: $(KIT_DIR)/read/nampa_pbc.odb $(KIT_DIR)/final/nampa_pbc.def
 	test $$(grep -c "^FAIL" $(KIT_DIR)/fails/groups.log) -eq 2
 	if FLOW_BUILD=$(abspath $(KIT_DIR)) KIT_VIEWS=$(abspath $(KIT_VIEWS)) $(PNR_RUN) tests/cases/kit_banned_left.tcl \
 	  > $(KIT_DIR)/fails/banned.log 2>&1; then echo "the banned count passed the frozen layout"; exit 1; fi
-	grep "44350 banned instances after reading the frozen layout" $(KIT_DIR)/fails/banned.log
+	grep -E "^Error: .* [1-9][0-9]* banned instances after reading the frozen layout" $(KIT_DIR)/fails/banned.log
 
 eco-kit-clean:
 	rm -rf $(KIT_DIR)

@@ -26,9 +26,9 @@ LEVEL = "(own_level != LEVEL_NONE)"
 STUCK_PORT = (10, "input  logic                                       rst_n,",
               "input  logic                                       rst_n,\n"
               "  input  logic [FRAMES-1:0]                          stuck,")
-STUCK_CE = (238, "(tw_valid & (tw_frame == FRAME_BITS'(f)))",
+STUCK_CE = (246, "(tw_valid & (tw_frame == FRAME_BITS'(f)))",
             "(tw_valid & (stuck[f] | (tw_frame == FRAME_BITS'(f))))")
-STUCK_WE = (239, "tw_valid & (tw_frame == FRAME_BITS'(f));",
+STUCK_WE = (247, "tw_valid & (tw_frame == FRAME_BITS'(f));",
             "tw_valid & (stuck[f] | (tw_frame == FRAME_BITS'(f)));")
 
 CASES = {
