@@ -715,7 +715,8 @@ gates are ``pbc_clock_gate`` instances in the unit's RTL, next to the registers
 that they serve, and synthesis still infers none. The plan adds 108 gates to
 the 43 of release 1.0 and puts 24,822 of the 25,182 flops, or 98.6 %, behind a
 gate. Nearly every newly gated flop that holds under an enable loses its hold
-multiplexer.
+multiplexer. The routed netlist of run P, the first layout of this RTL, has
+exactly these counts, unit by unit.
 
 A flop counts as gated when its clock pin traces back through clock buffers to
 a gate's output. ``flow/gating_share.py`` makes the count from a netlist and

@@ -198,6 +198,17 @@ die less the keep-out, as the floorplan check does.
      - 15424.1
      - 54.1
      - ce73c87
+   * - P
+     - ``10_gating.rst``
+     - hold ECO, GDS and views
+     - 96.6
+     - 0.0
+     - 9.1
+     - 0
+     - 0
+     - 15074.8
+     - 53.5
+     - 7152093
 
 Run 0 is the committed flow, before this series. It timed ``scan_en`` to every
 SE pin for setup. Runs A to L read the functional constraints with the setup
@@ -225,3 +236,8 @@ own checks and its sign-off ``eco``.
 ``09_release.rst`` records release 1.0: ``make signoff`` from a clean clone of
 commit 9ea66c2 rebuilt the same databases and views, and both configurations'
 release runs (``rel1-full``, ``rel1-eco``) failed on the mutant bar alone.
+
+``10_gating.rst`` records release 1.1: the RTL with clock gating throughout,
+its layout at the frozen outline (run P, through sign-off as ``full11``), the
+kit-update ECO run again on run P's routed database (``eco11``), and the
+figures of both releases side by side.
