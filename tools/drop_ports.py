@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-# Netlist copy without some output ports
+# Netlist copy without some ports
 
 import re
 import sys
 
 
 def drop_ports(text, top, ports):
+    outputs = [port for port in ports if "=" not in port]
+    tied = [port.split("=")[0] for port in ports if "=" in port]
+    ports = outputs + tied
+
     # Find the top module's header
     header = re.search(r"module\s+\\?%s\s*\((.*?)\);" % re.escape(top), text, re.S)
     if header is None:
@@ -20,17 +24,25 @@ def drop_ports(text, top, ports):
     text = text[: header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
 
     # Turn their declarations into wires, so that the cells that drive them stay connected
-    for port in ports:
+    for port in outputs:
         declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?\\?%s\s*;)" % re.escape(port), re.M)
         text, count = declaration.subn(r"\1wire\2", text, count=1)
         if count != 1:
             sys.exit(f"drop_ports: no output declaration of {port}")
+
+    # Drive a tied input from a tie cell of the kit
+    for port in tied:
+        declaration = re.compile(r"^(\s*)input(\s+\\?%s\s*;)" % re.escape(port), re.M)
+        tie = r"\1wire\2\n\1TIELOx1_ASAP7_75t_L tie_%s (.L(%s));" % (port, port)
+        text, count = declaration.subn(tie, text, count=1)
+        if count != 1:
+            sys.exit(f"drop_ports: no one-bit input declaration of {port}")
     return text
 
 
 def main():
     if len(sys.argv) < 5:
-        sys.exit("usage: drop_ports.py NETLIST COPY TOP PORT..")
+        sys.exit("usage: drop_ports.py NETLIST COPY TOP PORT.. (an input as PORT=0 is tied low)")
     source, copy, top, ports = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
     with open(source) as netlist:
         text = netlist.read()

@@ -134,3 +134,17 @@ sim-netlist: $(SIM_DIR)/netlist.f $(SIM_DIR)/runs.txt
 	  tail -n 3 $(SIM_DIR)/netlist_run.log; grep -m 3 -A 1 "^ERROR" $(SIM_DIR)/netlist_run.log || true; \
 	  grep -q 'BENCH PASS' $(SIM_DIR)/netlist_run.log && ! grep -q -E 'BENCH FAIL|^ERROR' $(SIM_DIR)/netlist_run.log || failed=1; \
 	done < $(SIM_DIR)/runs.txt; exit $$failed
+
+# equivalence of release 1.1 with release 1.0
+# The whole design must differ, and only at the outputs that 1.1 loads with a valid.
+# Each unit must pass from its reset, with those outputs taken off.
+RELEASE_COMMIT ?= 9ea66c2
+RELEASE_DIR ?= $(BUILD_DIR)/equiv_release
+RELEASE_BUDGET ?= 1200
+RELEASE_CHECKS ?= all
+
+.PHONY: equiv-release
+equiv-release: $(SYNTH_NETLIST)
+	RELEASE_COMMIT=$(RELEASE_COMMIT) RELEASE_DIR=$(RELEASE_DIR) RELEASE_BUDGET=$(RELEASE_BUDGET) \
+	  RELEASE_CHECKS="$(RELEASE_CHECKS)" SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  sh tools/equiv_release.sh
