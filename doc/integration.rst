@@ -72,15 +72,14 @@ Clocks
 clock, at 400 MHz. The two clocks are asynchronous, and every crossing between
 them is inside the block, so you need no phase relation between them. In the
 ``shift`` mode both run at 100 MHz from their own ports. The block's own trees
-give ``core_clk`` an insertion delay of about 383 ps at SS and 229 ps at FF,
-and ``hclk`` about 124 ps at SS (sign-off of the frozen layout, full6, and its
-release run rel1-full). The ECO's ``core_clk`` latency is 390 ps at SS and
-232 ps at FF, and ``hclk``'s 125 ps at SS (eco and rel1-eco; every corner in
-``runs/09_release.rst``). The Liberty views carry
+give ``core_clk`` an insertion delay of about 377 ps at SS and 224 ps at FF,
+and ``hclk`` about 109 ps at SS (sign-off of release 1.1's frozen layout,
+full11). The ECO's ``core_clk`` latency is 383 ps at SS and 228 ps at FF, and
+``hclk``'s 110 ps at SS (eco11; every corner in ``runs/10_gating.rst``). The Liberty views carry
 these as the clock's latency to the port registers.
 
-Inside the block the worst hold slack after the ECO is 9.0 ps at FF and
-11.7 ps at SS (eco). The Liberty views carry only the ports' arcs, so a flat
+Inside the block the worst hold slack after the ECO is 5.3 ps at FF and
+7.0 ps at SS (eco11). The Liberty views carry only the ports' arcs, so a flat
 timing run of the top level, which reads the block's netlist and SPEF with the
 top's own clock arrival and on-chip variation, judges those internal paths
 again and can find less margin than the block's own sign-off; hold inside the
@@ -192,17 +191,17 @@ measured figures in ``block_power.txt``.
    :header-rows: 1
 
    * - Figure
-     - Frozen layout (full6)
-     - ECO layout (eco)
+     - Frozen layout (full11)
+     - ECO layout (eco11)
    * - Power at the workload
-     - 225.6 mW
-     - 226.4 mW
+     - 213.8 mW
+     - 214.4 mW
    * - Static drop, VDD
-     - 1.70 % (11.9 mV)
-     - 1.70 % (11.9 mV)
+     - 1.69 % (11.9 mV)
+     - 1.69 %
    * - Static drop, VSS
      - 1.69 % (11.8 mV)
-     - 1.69 % (11.8 mV)
+     - 1.69 %
 
 Keep-out
 ========
@@ -228,7 +227,10 @@ holds the ``hclk`` flops. Every scan flop has a QN output only, so a chain of
 odd length inverts its data. In the ``shift`` mode ``scan_en`` is 1 and both
 clocks run at 100 MHz. ``scan_en`` must be held at 0 in functional operation.
 The ECO keeps every flop and chain as frozen: chains 0 to 14 hold 1,662 or
-1,663 flops and chain 15 holds 245.
+1,663 flops and chain 15 holds 246. No mode times the fall of ``scan_en``
+before a capture edge, so lower it at least one shift period (10 ns) ahead of
+the capture edge. Its buffer tree reaches the last SE pin 1.54 ns after the
+port at SS.
 
 Kit update
 ==========
@@ -236,9 +238,10 @@ Kit update
 The late kit update bans every xp33-drive cell at every Vt, and the AOI333 and
 OAI333 cells, and raises wire capacitance by 12 % on M1 to M3 and 8 % on M4 to
 M7. The views come from an ECO on the frozen routed database that replaced
-each of the 44,350 banned instances. Of these, 40,675 took the same function
-at an allowed drive in place, and 3,675 of functions that exist only at the
-xp33 drive became small groups of allowed cells. The outline, pins, macros,
+each of the 38,788 banned instances of release 1.1's frozen layout. Of
+these, 35,062 took the same function at an allowed drive in place, and 3,726
+of functions that exist only at the xp33 drive became small groups of allowed
+cells. The outline, pins, macros,
 keep-out and power grid are as frozen. ``changed_instances.tsv`` lists every
 instance added, removed, resized or moved against the frozen database, and
 the README gives the counts and the sign-off of both layouts.

@@ -16,16 +16,16 @@ nampa_pbc,timed_endpoints,108310
 nampa_pbc,wire_length_um,1.02629e+06
 nampa_pbc_eco,bench_block_interval_cycles,256
 nampa_pbc_eco,bench_out_idle_cycles,0
-nampa_pbc_eco,cell_area_um2,15775.5
+nampa_pbc_eco,cell_area_um2,15407.6
 nampa_pbc_eco,core_area_um2,67052.6
 nampa_pbc_eco,die_area_um2,67232.5
 nampa_pbc_eco,excepted_endpoints,680
 nampa_pbc_eco,exceptions,14
-nampa_pbc_eco,hold_slack_ns,0.00899
+nampa_pbc_eco,hold_slack_ns,0.005264
 nampa_pbc_eco,max_delays_ns,0.937
 nampa_pbc_eco,period_ns,0.937
-nampa_pbc_eco,power_mw,226.43
-nampa_pbc_eco,setup_slack_ns,0.050563
-nampa_pbc_eco,synth_cells,83760
-nampa_pbc_eco,timed_endpoints,108090
-nampa_pbc_eco,wire_length_um,1.0472e+06
+nampa_pbc_eco,power_mw,214.422
+nampa_pbc_eco,setup_slack_ns,0.05556
+nampa_pbc_eco,synth_cells,77315
+nampa_pbc_eco,timed_endpoints,108310
+nampa_pbc_eco,wire_length_um,1.03138e+06
