@@ -315,20 +315,20 @@ register nearest the mean at SS, TT and FF together. Its arrival is within
      - Reference pin
      - Mean arrival, SS / TT / FF
    * - ``core_clk``
-     - ``u_gather.pair_fields[32]$_DFFE_PP_/CLK``
-     - 389.5 / 289.2 / 232.0 ps
+     - ``gen_lane[5].u_lane.entry_data[509]$_DFFE_PP_/CLK``
+     - 383.1 / 283.8 / 227.5 ps
    * - ``hclk``
-     - ``u_cdc.st_tiles[13]$_SDFF_PP0_/CLK``
-     - 125.0 / 92.2 / 73.4 ps
+     - ``u_cdc.config_base_held[8]$_DFF_P_/CLK``
+     - 110.4 / 81.3 / 64.7 ps
 
 ``make handoff`` times both files at SS and FF in an OpenSTA session that reads
 only the netlist, the hand-off SPEF, the Liberty of the kit's cells and of the
 macros at that corner, and the file. It fails unless every worst slack is
-within 1 ps of sign-off's. The figures below are against sign-off's slack
-check of the ECO (run ``eco_slack``). At SS they are equal. At FF the worst
-setup path starts at ``scan_in[14]`` and the worst hold path at
-``hwdata[30]``, so they carry the small step between the two reference
-registers (0.49 and 0.21 ps).
+within 1 ps of sign-off's. The figures below are against sign-off's run
+``eco11`` of release 1.1's ECO. Only the setup at FF differs, by 0.016 ps, the
+step between the shared reference register and sign-off's choice at that
+corner. On release 1.0's ECO (run ``eco_slack``) the check gave the same
+result, within 0.49 ps.
 
 .. list-table::
    :header-rows: 1
@@ -339,30 +339,30 @@ registers (0.49 and 0.21 ps).
      - Hold, sign-off
      - Hold, OpenSTA
    * - ``func`` at SS
-     - 50.563 ps
-     - 50.563 ps
-     - 11.677 ps
-     - 11.677 ps
+     - 55.560 ps
+     - 55.560 ps
+     - 6.989 ps
+     - 6.989 ps
    * - ``func`` at FF
-     - 233.601 ps
-     - 234.089 ps
-     - 8.990 ps
-     - 9.198 ps
+     - 245.131 ps
+     - 245.115 ps
+     - 5.264 ps
+     - 5.264 ps
    * - ``shift`` at SS
-     - 792.081 ps
-     - 792.081 ps
-     - 11.677 ps
-     - 11.677 ps
+     - 772.306 ps
+     - 772.306 ps
+     - 6.989 ps
+     - 6.989 ps
    * - ``shift`` at FF
-     - 863.101 ps
-     - 863.101 ps
-     - 8.990 ps
-     - 9.198 ps
+     - 856.936 ps
+     - 856.936 ps
+     - 5.264 ps
+     - 5.264 ps
 
 Two inputs must be as sign-off reads them. The SPEF is sign-off's own
 extraction, because the ECO's report extraction reads the same rules but
 gives the nets about 14 % more capacitance, and with it ``func`` read 38.9 ps
-of setup slack at SS instead of 50.6. OpenSTA passes no rising edge through an
+of setup slack at SS instead of 50.6 on release 1.0's ECO. OpenSTA passes no rising edge through an
 ICG whose SE is held at 1, because the true condition of its falling-only arc
 disables the default arc. With the kit's Liberty as it is, the ``shift`` mode
 therefore leaves the registers behind the 43 clock gates untimed, and its hold
