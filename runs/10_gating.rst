@@ -91,7 +91,7 @@ Release 1.0 is ``full6`` and ``eco`` (the power parts from ``power10`` and
 is ``full11`` and ``eco11``. The idle window is 8,450 to 8,720 ns of the
 workload run, after its last beat and before its last AHB transfer, with both
 clocks running (``signoff/nampa_pbc_idle.toml``, runs ``idle10``,
-``idle10_eco`` and ``idle11``).
+``idle10_eco``, ``idle11`` and ``idle11_eco``).
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ clocks running (``signoff/nampa_pbc_idle.toml``, runs ``idle10``,
      - 212.6 mW (11.54, 6.00)
      - 197.8 mW (0.71, 1.86)
      - 212.7 mW (11.55, 6.11)
-     - not run
+     - 197.9 mW (0.71, 1.90)
    * - Cells synthesized, placed
      - 83,760, 97,367
      - 77,315, 92,709
@@ -348,9 +348,15 @@ whole design with every qualified output masked by its valid are not proved
 equal to release 1.0. Release 1.1's netlists are proved equal to its own RTL
 by sign-off's ``equiv`` and ``rtl`` checks and by ``make eco-kit-equiv``.
 
+CI
+--
+
+``.ci/run`` passed in a fresh clone of commit 4e71b59 with an empty ``HOME``
+in 743 s (12.4 minutes), while ``eco11`` shared the machine.
+
 What was not run
 ----------------
 
-The ECO's idle-window power, the release runs of both configurations
+The release runs of both configurations
 (``--release``) and ``make signoff`` from a clean clone of release 1.1 were
 not run in this record.
