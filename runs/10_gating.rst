@@ -287,15 +287,16 @@ coverage shows no run reaching (the uncovered ``else`` of
 tables are handed over while a keep read is in flight, and whether it can
 change an output is undecided. Control survivor 106 takes the reset term
 out of the prefix-sum walker's gate, so that a reset does not reach its
-registers while the gate is closed; no run of the bench sees that, and the
-control bar is met. The testbench is
-held as released, so no test was added, and each survivor stands listed with
-its cause.
+registers while the gate is closed, and 105 inverts the enable of a
+broadcast queue entry's gate; no run of the bench sees either, no proof was
+made, and the control bar is met. The testbench is held as released, so no
+test was added, and each survivor stands listed with its cause.
 
 Coverage fell from 99.8 % to 99.5 % of lines and 99.3 % of branches. Beside
 that ``else``, the arbiter's third request and the broadcast's empty-block
-record are no longer reached: release 1.0 reached them only in idle cycles,
-in which its every-cycle loads took unused values.
+record are no longer reached. Release 1.0 loaded the registers behind them
+in every cycle, idle ones included, which is the likely cause, but no run
+checked it.
 
 ``eco11`` (``--record``), on the ECO's database of run P, ended::
 
