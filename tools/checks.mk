@@ -95,3 +95,36 @@ reset-sim-fails:
 	  echo "reset x: the simulation passed RTL without the reset of $(RESET_CASE_REGISTER)"; exit 1; fi
 	@grep -m 3 'unknown' $(RESET_CASE_DIR)/rtl.log
 	@grep 'RESET X FAIL' $(RESET_CASE_DIR)/rtl.log
+
+# output arbiter against mutant 29, beat by beat
+# Both copies take the same FIFO beats, and each must give every beat of each
+# source in the order sent. The rule fails if the edit never decides in a run.
+PAIR_DIR ?= $(CHECK_DIR)/arbiter_pair
+PAIR_SEEDS ?= 1 2 3
+PAIR_FILES = rtl/pbc_pkg.sv $(CELL_MODEL_FILES) rtl/pbc_clock_gate.sv tb/macros/fakeram7_64x256.sv \
+  rtl/pbc_sram_64x256.sv rtl/pbc_arbiter.sv
+PAIR_SIM = $(SIM) sim --top arbiter_pair_tb --threads $(THREADS) --timescale $(CHECK_TIMESCALE)
+
+.PHONY: mutant-latency mutant-latency-fails
+
+mutant-latency:
+	@rm -rf $(PAIR_DIR)/mutant
+	python3 tests/mutants/arbiter_copy.py --variant mutant --out $(PAIR_DIR)/mutant
+	@printf '%s\n' $(PAIR_FILES) $(PAIR_DIR)/mutant/rtl/pbc_arbiter.sv tests/mutants/arbiter_pair_tb.sv > $(PAIR_DIR)/mutant/pair.f
+	@for seed in $(PAIR_SEEDS); do \
+	  log=$(PAIR_DIR)/mutant/seed_$$seed.log; \
+	  $(PAIR_SIM) -f $(PAIR_DIR)/mutant/pair.f --seed $$seed +seed=$$seed > $$log 2>&1 || true; \
+	  grep -E '^(arbiter pair|ARBITER PAIR|ERROR)' $$log; \
+	  grep -q '^ARBITER PAIR PASS' $$log && ! grep -q '^ERROR' $$log || { echo "arbiter pair: seed $$seed failed, see $$log"; exit 1; }; \
+	done
+
+# The same run must fail on a copy that also lets a third beat into the bypass
+mutant-latency-fails:
+	@rm -rf $(PAIR_DIR)/broken
+	python3 tests/mutants/arbiter_copy.py --variant broken --out $(PAIR_DIR)/broken
+	@printf '%s\n' $(PAIR_FILES) $(PAIR_DIR)/broken/rtl/pbc_arbiter.sv tests/mutants/arbiter_pair_tb.sv > $(PAIR_DIR)/broken/pair.f
+	@seed=$(firstword $(PAIR_SEEDS)); log=$(PAIR_DIR)/broken/seed_$$seed.log; \
+	  $(PAIR_SIM) -f $(PAIR_DIR)/broken/pair.f --seed $$seed +seed=$$seed > $$log 2>&1 || true; \
+	  grep -m 3 '^ERROR' $$log || true; \
+	  if ! grep -q '^ARBITER PAIR FAIL' $$log; then echo "arbiter pair: the run passed a copy that loses beats"; exit 1; fi; \
+	  grep '^ARBITER PAIR FAIL' $$log
