@@ -15,6 +15,7 @@ HERE = pathlib.Path(__file__).resolve().parent
 
 PKG = "rtl/pbc_pkg.sv"
 LANE = "rtl/pbc_lane.sv"
+PREFIX = "rtl/pbc_prefix_sum.sv"
 BROADCAST = "rtl/pbc_broadcast.sv"
 GATE_FILES = ["tb/cells/ICGx2_ASAP7_75t_L.sv", "rtl/pbc_clock_gate.sv"]
 
@@ -30,6 +31,23 @@ STUCK_CE = (246, "(tw_valid & (tw_frame == FRAME_BITS'(f)))",
             "(tw_valid & (stuck[f] | (tw_frame == FRAME_BITS'(f))))")
 STUCK_WE = (247, "tw_valid & (tw_frame == FRAME_BITS'(f));",
             "tw_valid & (stuck[f] | (tw_frame == FRAME_BITS'(f)));")
+# Mutant 23 turns the keep read test of the handover into its inverse. The
+# mutant variant keeps the original test as well, so it only adds the early
+# handovers, and broken is mutant 23 itself. Both act out of reset only,
+# because the start state of the miter's first step is not one that the unit
+# can reach. The test reads registers alone, so a state in which the edit would
+# act in a later reset cycle is also met out of reset.
+HELD = "(~sum_read | (walk_ahead >= REMAINING_BITS'(2)))"
+EARLY = (553, HELD, "(~sum_read | rst_n | (walk_ahead >= REMAINING_BITS'(2)))")
+INVERTED = (553, HELD, "((rst_n ? sum_read : ~sum_read) | (walk_ahead >= REMAINING_BITS'(2)))")
+# Mutant 26 holds entry 1's end flag at 0 wherever its load condition is false.
+BUFFER_LOAD = "if (pop || !entry_valid[1]) begin"
+END_HOLD = (286, BUFFER_LOAD, "entry_end[1] <= 1'b0;\n    " + BUFFER_LOAD)
+END_LOAD = (288, "entry_end[1] <= l1_last;", "entry_end[1] <= 1'b0;")
+
+# replay lengths and memory cap
+REPLAY_STEPS = (8, 16, 32, 64)
+REPLAY_MEMORY = 8 << 30
 
 CASES = {
     "index-beats": {
@@ -57,6 +75,33 @@ CASES = {
             "broken": {"edits": [(323, LEVEL, "({1'b0, own_level[0]} != LEVEL_NONE)")]},
         },
     },
+    "handover-early": {
+        "kind": "seq",
+        "wrapper": "prefix_handover.sv",
+        "top": "prefix_handover",
+        "reference": [PKG, *GATE_FILES, PREFIX],
+        "file": PREFIX,
+        "rename": ("module pbc_prefix_sum", "module pbc_prefix_sum_mutant"),
+        "mutant_defines": ["PREFIX_MODULE=pbc_prefix_sum_mutant"],
+        "variants": {
+            "mutant": {"edits": [EARLY]},
+            "broken": {"edits": [INVERTED]},
+        },
+    },
+    "lane0-end": {
+        "kind": "seq",
+        "wrapper": "lane_buffer.sv",
+        "top": "lane_buffer",
+        "reference": [PKG, *GATE_FILES, LANE],
+        "file": LANE,
+        "rename": ("module pbc_lane", "module pbc_lane_mutant"),
+        "mutant_defines": ["LANE0_MODULE=pbc_lane_mutant"],
+        "variants": {
+            "mutant": {"edits": [END_HOLD]},
+            "broken": {"edits": [END_HOLD, END_LOAD]},
+            "full": {"edits": [END_HOLD], "defines": ["FULL_PUSH"]},
+        },
+    },
     "broadcast-ce": {
         "kind": "seq",
         "wrapper": "broadcast_reads.sv",
@@ -79,11 +124,16 @@ def fail(message):
     sys.exit(2)
 
 
-def run(command, log, limit):
+def run(command, log, limit, memory=None):
     print("  $ " + " ".join(str(word) for word in command), flush=True)
+
+    def cap():
+        resource.setrlimit(resource.RLIMIT_AS, (memory, memory))
+
     with open(log, "w") as stream:
         try:
-            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=limit)
+            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=limit,
+                                    preexec_fn=cap if memory else None)
         except subprocess.TimeoutExpired:
             return None
     return result.returncode
@@ -275,14 +325,24 @@ def prove_seq(case, variant, copy, out, limit):
 
 
 def replay(out, frames, limit):
-    """Find the same difference with a short SAT run and list the outputs that differ."""
+    """Find a difference with short SAT runs and list the outputs that differ."""
+    # Try short traces first. dprove's trace can come from random simulation and
+    # run to hundreds of frames, and a SAT run over that many frames of the
+    # 256-bit beat paths did not end.
+    steps = sorted({step for step in REPLAY_STEPS if step < frames} | {min(frames, REPLAY_STEPS[-1])})
     script = out / "replay.ys"
-    script.write_text(
-        f"read_json {out / 'miter.json'}\n"
-        "setundef -undriven -anyseq\n"
-        f"sat -seq {frames} -prove trigger 0 -show-inputs -show-outputs\n")
-    if run(["yosys", "-s", script], out / "replay.log", limit) != 0:
-        return f"  replay failed, see {out / 'replay.log'}"
+    for length in steps:
+        script.write_text(
+            f"read_json {out / 'miter.json'}\n"
+            "setundef -undriven -anyseq\n"
+            f"sat -seq {length} -prove trigger 0 -show-inputs -show-outputs\n")
+        code = run(["yosys", "-s", script], out / "replay.log", limit, REPLAY_MEMORY)
+        if code != 0:
+            return f"  replay failed, see {out / 'replay.log'}"
+        if "model found: FAIL!" in (out / "replay.log").read_text():
+            break
+    else:
+        return f"  no replay within {steps[-1]} steps"
     values = {}
     row = re.compile(r"^\s+(\d+)\s+\\(\S+)\s+\S+\s+\S+\s+([01x]+)\s*$")
     for line in (out / "replay.log").read_text().splitlines():
@@ -304,7 +364,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", choices=sorted(CASES))
     parser.add_argument("--variant", default="mutant",
-                        help="mutant, broken (a mutant that changes outputs) or clash (broadcast only)")
+                        help="mutant, broken (a mutant that changes outputs), clash (broadcast only) or full (lane 0 only)")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--time-limit", type=int, default=600, help="seconds for each tool")
     args = parser.parse_args()
