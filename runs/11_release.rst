@@ -159,6 +159,13 @@ time fail it. The testbench is held as released, so it stays listed.
 These commits change no RTL, constraint or layout script. A design built
 from them is the one above.
 
+CI
+--
+
+``HOME= .ci/run`` passed in a fresh clone of commit 6206760, with the own
+checks for the new survivors, in 641 s (10.7 min), while the ECO's release
+run shared the machine.
+
 What the release leaves open
 ----------------------------
 
