@@ -84,8 +84,11 @@ Inside the block the worst hold slack after the ECO is 5.3 ps at FF and
 7.0 ps at SS (eco11). The Liberty views carry only the ports' arcs, so a flat
 timing run of the top level, which reads the block's netlist and SPEF with the
 top's own clock arrival and on-chip variation, judges those internal paths
-again and can find less margin than the block's own sign-off; hold inside the
-block has not been timed flat with a top level.
+again and can find less margin than the block's own sign-off. The sign-off
+command's closing notes (section asap7, at 20,000 cells and more) report hold
+inside a block 4 to 6 ps worse in flat timing than alone, which would take
+most of this margin. Hold inside the block has not been timed flat with a
+top level, so run that check, with the internal paths, before tape-out.
 
 Resets
 ======
