@@ -164,7 +164,8 @@ CI
 
 ``HOME= .ci/run`` passed in a fresh clone of commit 6206760, with the own
 checks for the new survivors, in 641 s (10.7 min), while the ECO's release
-run shared the machine.
+run shared the machine, and in a fresh clone of 906bf3e, with the
+equivalence and record changes that followed, in 702 s (11.7 min).
 
 What the release leaves open
 ----------------------------
