@@ -636,6 +636,14 @@ east end.
      - ``core_clk``
      - the 10 um gap, x about 172.9
      - M7
+   * - South
+     - ``mon_ctrl_in``, ``mon_status_out`` (16)
+     - west column, x 57.1 to 61.0
+     - M7
+   * - Keep-out's south edge
+     - ``mon_ctrl_out``, ``mon_status_in`` (16)
+     - x 76.0 to 84.6, y 73.71 to 73.98
+     - M3
 
 No macro touches the middle band of the east or west edge. The north and south
 pins are on M7, and the grid stage stops if a signal pin touches a supply
@@ -643,6 +651,138 @@ shape. Placement puts a ``BUFx2_ASAP7_75t_L`` on every switching port after the
 scan stitch, which also isolates the scan outputs from the chains. In run L no
 port meets a cell other than its buffer. The supply pins are the M8 and M9
 straps of the power grid.
+
+Monitor connections
+===================
+
+The GPU places its process and thermal monitor inside the keep-out. The block
+carries the monitor's 16 signals between the keep-out and the top level as
+feedthroughs, and exposes its own supply straps over the keep-out for the
+monitor's supply. The top level confirms the interface. The monitor samples on
+its own reference clock, and the top level synchronizes what it reads, so every
+signal is slow and asynchronous to ``core_clk`` and ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 46
+
+   * - Port
+     - Bits
+     - Direction
+     - Pin
+   * - ``mon_ctrl_in``
+     - 8
+     - in, from the top level
+     - south edge, M7
+   * - ``mon_ctrl_out``
+     - 8
+     - out, to the monitor
+     - keep-out's south edge, M3
+   * - ``mon_status_in``
+     - 8
+     - in, from the monitor
+     - keep-out's south edge, M3
+   * - ``mon_status_out``
+     - 8
+     - out, to the top level
+     - south edge, M7
+
+Each ``_out`` port is its ``_in`` partner, bit for bit, through buffers alone.
+The RTL joins them by a plain assignment, with no logic, register, clock or
+reset, so a feedthrough follows its input in every mode and through each reset.
+Synthesis maps each assignment to one buffer, placement adds the port buffers
+of every other switching port, and repair adds repeaters where the wire needs
+them.
+
+Pins
+----
+
+The fabric side is read over the AHB-Lite fabric, so its pins join the bus
+pins on the west column's south edge. Release 1.1's pin placement left x 2.8
+to 61.5 um of that edge empty. The 16 new pins take its east end, nearest the
+keep-out: M7 pins of 0.032 x 0.07 um, like the bus pins, centered at
+x = 57.104 + 0.256 i um (i = 0 to 15, four M7 tracks apart), with
+``mon_ctrl_in[0..7]`` first and ``mon_status_out[0..7]`` after them. The last
+stands 0.64 um west of ``core_rst_n``.
+
+The monitor side stands on the keep-out's south edge (y = 73.98 um), outside
+it. Each pin is an M3 stub, 0.018 x 0.27 um, on an M3 track over the row that
+was removed below the keep-out, so that the monitor's own M3 wires meet it end
+on and no block shape enters the keep-out below M5. The stubs start 1.9 um in
+from the keep-out's west edge, at x = 76.005 + 0.576 i um (16 M3 tracks
+apart), with ``mon_ctrl_out[0..7]`` first and ``mon_status_in[0..7]`` after
+them, so the two groups keep the same order as at the south edge and no wire
+crosses another. They span x 76.0 to 84.6 um, over the south vertex row's V4
+(x 81.4 to 114.6, top edge at y 46.8), west of its first channel and 27 um
+above it. The keep-out's west edge is 2 um from the triangle frames, too
+narrow for pins, and its east edge faces the keep RAM.
+
+Every pin of release 1.1 stays where its layout put it. The pin placer's
+result follows the netlist's names, and the renumbered netlist of this release
+moved 717 of the 730 pins in a trial floorplan, so the floorplan now places
+the old pins from a table that ``flow/pin_table.py`` generated from release
+1.1's frozen layout, and places the new ones after them.
+
+Route
+-----
+
+Each feedthrough runs north from its south pin through the west column, below
+the triangle frames (whose lowest edge is at y = 61.9 um), turns east across
+x 61 to 76 um and rises through the band between the south vertex row and the
+keep-out to its stub. That is about 95 um of wire, about 1,500 um for all 16.
+The west column holds no macro south of the frames, the band below the keep-out
+holds rows only, and the route crosses no channel between vertex frames, so it
+takes nothing from the channels' 50 % track budget. At the south edge the 16
+wires arrive four tracks apart over a 3.8 um stretch where no wire arrived
+before. The route is the router's, and the run record reads it from the
+congestion map at global route.
+
+Supply
+------
+
+The monitor draws at most 1 mW from the block's ``VDD`` and ``VSS``. The M5
+straps of the core grid cross the keep-out: 12 for each supply, 0.12 um wide at
+a 5.4 um pitch, joined to the M6 straps over the keep-out and through M7 to the
+M8 and M9 straps. The grid stage adds each strap, clipped to the keep-out, to
+its supply's pin, so the abstract shows 24 supply shapes on M5 over the
+keep-out. The monitor drops V4 vias from its own M4 onto them. The M8 and M9
+straps remain the block's supply pins toward the top level, and the sign-off's
+drop analysis still feeds each supply there.
+
+At 0.7 V the monitor draws about 1.4 mA, under 1 % of the block's own current
+(214 mW in release 1.1). The run record estimates the drop that it adds at the
+keep-out.
+
+Timing bound
+------------
+
+The top level reads ``mon_status_out`` through synchronizers on the fabric
+clock (2.5 ns) and holds ``mon_ctrl_in`` steady for many of the monitor's
+reference cycles. What the block must bound is the spread between the bits of
+one word: it has to settle well within one fabric period, so that a word that
+changes is sampled old or new across the top's synchronizers in one or two
+fabric cycles. Each feedthrough gets a ``set_max_delay`` of 500 ps, a fifth of
+the fabric period and under the specification's 0.937 ns for bounded paths, with
+its hold check cut, in the functional and the shift mode. The 95 um route is
+estimated at well under 200 ps at SS, so the bound is met with margin and
+still catches a detour of the router.
+
+Keep-out and rules
+------------------
+
+The keep-out keeps every rule it had: no cell, macro, row or M1 to M4 shape of
+the block, power included. The stubs lie outside it, and the supply shapes are
+straps that crossed it before. Scan and both resets are untouched, since no
+feedthrough passes a register. The kit-update ECO keeps ports, pins, outline
+and the layers from V7 up, as before, so it keeps the new pins too.
+
+The abstract leaves M1 to M4 open over exactly the keep-out and shows the 32
+new pins and the 24 supply shapes over the keep-out, so the top level can place
+the monitor there and wire it on M1 to M4. The largest monitor that fits is
+the keep-out less the room its own wires need to reach the stubs on the south
+side. The monitor abstract of the project's check is 58.32 x 58.32 um, with
+2.6 um all round, its 16 signal pins on its south side and its supply pins on
+M4.
 
 Clocking
 ========
