@@ -268,3 +268,111 @@ two faults in timing and scan closure.
        measured insertion delay to the SE pins.
      - Run P: ``scan_en`` reaches the last SE pin of a gate after 1.44 ns
        and of a flop after 1.54 ns at SS (plan, section Scan)
+
+Monitor connections review
+==========================
+
+The plan's section Monitor connections was read against the specification and
+the monitor's interface before the RTL was changed, with the floorplan and grid
+databases of the new pins at hand. The reading tried to break the keep-out's
+rules, the pins against the macros and channels, congestion, the grid, the
+frozen ECO's rules, scan, both resets, the timing bound and the top level's
+view of the abstract. It found nine faults. Pin positions and tracks, the
+clearance from the grid's vias to the stubs, congestion, scan and resets and
+the kit-update ECO were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The abstract that the views step wrote covered every layer from M1 to
+       M9 with one obstruction over the whole block, so M1 to M4 over the
+       keep-out, all 16 stubs and the 24 M5 supply shapes lay under it, and
+       the top level could neither wire the monitor nor land a via on a strap.
+     - serious
+     - The views step writes the abstract through ``flow/abstract.py``, which
+       opens M1 to M4 over exactly the keep-out and carves the M5
+       obstruction around the supply shapes.
+     - ``make abstract-check`` on the hand-off abstract, and
+       ``make abstract-check-fails`` on an abstract written as in release 1.1
+   * - 21
+     - Nothing in the abstract tells a top-level placer that the monitor may
+       sit inside the block's rectangle, so an overlap check between hard
+       macros flags it.
+     - moderate
+     - The kit's technology LEF defines no overlap layer, so the abstract
+       cannot carry the block's rectilinear outline. The integration notes
+       state that the monitor is placed as a fixed instance inside the
+       keep-out, and this stays open.
+     - ``make abstract-check``, which places the monitor so
+   * - 22
+     - A stub that ends on the keep-out's edge touches the keep-out's M3
+       obstruction, and the router marked a short on all 16. Ending the stubs
+       18 nm short would leave the monitor's wires to reach into the block's
+       area to meet them.
+     - serious
+     - The stubs end on the keep-out's edge, and the M3 obstruction leaves a
+       notch above each, one M3 pitch deep and a pitch wider than the stub on
+       each side, which no wire can use.
+     - Run Q (no router violation, 0 block shapes in the keep-out), the
+       floorplan check's notch rule and ``make check-pin-fails``
+   * - 23
+     - The plan had the monitor drop V4 vias on the straps, but the monitor's
+       own layout ends at M4, so the vias belonged to no one and their landing
+       was not given.
+     - moderate
+     - The plan and the integration notes give the strap positions and make
+       the vias the top level's shapes, with their M5 enclosure inside the
+       strap.
+     - ``make abstract-check``, which joins the monitor's supply pins to the
+       straps
+   * - 24
+     - The monitor's supply drop had no budget, and the block's drop analysis
+       never draws the monitor's 1.4 mA.
+     - moderate
+     - The block keeps its 21 mV, the monitor's share toward the straps is
+       the top level's, and the run record gives the block's drop at the
+       straps with an own estimate of what the monitor adds.
+     - Run record ``12_monitor.rst``, section Supply
+   * - 25
+     - With one synchronizer per bit, a changing word can be read mixed for a
+       fabric cycle whatever the skew (0x7F to 0x80 read as 0x00), so the
+       plan's reason for the 500 ps bound did not hold.
+     - moderate
+     - The plan and the integration notes require the top level to qualify a
+       word, and derive 500 ps as the block's share of the spread that the
+       qualification accepts.
+     - The sign-off's timing of the bounded paths at SS and FF, and the
+       integration notes
+   * - 26
+     - The port buffering skipped each feedthrough input, since its only load
+       was a buffer, so a south pin drove about 95 um of route into one buffer
+       beside the keep-out, and the monitor's driver and load were not stated.
+     - minor
+     - Placement puts a ``BUFx4_ASAP7_75t_L`` beside each of the 32 pins and
+       keeps it from repair. The interface states a ``BUFx2_ASAP7_75t_L``
+       driver and a 4 fF load.
+     - Run Q (three buffers on each feedthrough) and the sign-off's
+       electrical check
+   * - 27
+     - No testbench drove or checked the new ports, so an inverted or stuck
+       feedthrough would survive every test.
+     - moderate
+     - The testbench drives every feedthrough bit both ways in functional
+       operation, in shift and through both resets, and checks each output.
+     - ``test=monitor``, seen failing on a copy of the RTL with a faulty
+       feedthrough
+   * - 28
+     - The grid stage took the first placement blockage to be the keep-out,
+       so another blockage made earlier would silently move the 24 supply
+       shapes.
+     - minor
+     - The grid stage takes the only hard placement blockage and stops if
+       there is another.
+     - ``make pdn-fails``

@@ -642,7 +642,7 @@ east end.
      - M7
    * - Keep-out's south edge
      - ``mon_ctrl_out``, ``mon_status_in`` (16)
-     - x 76.0 to 84.6, y 73.71 to 73.98
+     - x 76.0 to 84.6, y 73.71 to 73.98, ending on the keep-out's edge
      - M3
 
 No macro touches the middle band of the east or west edge. The north and south
@@ -690,9 +690,13 @@ signal is slow and asynchronous to ``core_clk`` and ``hclk``.
 Each ``_out`` port is its ``_in`` partner, bit for bit, through buffers alone.
 The RTL joins them by a plain assignment, with no logic, register, clock or
 reset, so a feedthrough follows its input in every mode and through each reset.
-Synthesis maps each assignment to one buffer, placement adds the port buffers
-of every other switching port, and repair adds repeaters where the wire needs
-them.
+Synthesis maps each assignment to one buffer. The placement stage puts a
+``BUFx4_ASAP7_75t_L`` of its own beside each of the 32 pins, 1 um inside the
+rows, and marks it so that repair neither removes nor resizes it. The port
+buffering alone left each input pin driving its whole route, because it skips
+an input whose only load is already a buffer. Every pin therefore sees one
+buffer input or output, and the top level's side is the same as for any other
+port: a ``BUFx2_ASAP7_75t_L`` drives each input and each output drives 4 fF.
 
 Pins
 ----
@@ -705,17 +709,28 @@ x = 57.104 + 0.256 i um (i = 0 to 15, four M7 tracks apart), with
 ``mon_ctrl_in[0..7]`` first and ``mon_status_out[0..7]`` after them. The last
 stands 0.64 um west of ``core_rst_n``.
 
-The monitor side stands on the keep-out's south edge (y = 73.98 um), outside
-it. Each pin is an M3 stub, 0.018 x 0.27 um, on an M3 track over the row that
-was removed below the keep-out, so that the monitor's own M3 wires meet it end
-on and no block shape enters the keep-out below M5. The stubs start 1.9 um in
-from the keep-out's west edge, at x = 76.005 + 0.576 i um (16 M3 tracks
-apart), with ``mon_ctrl_out[0..7]`` first and ``mon_status_in[0..7]`` after
-them, so the two groups keep the same order as at the south edge and no wire
-crosses another. They span x 76.0 to 84.6 um, over the south vertex row's V4
+The monitor side stands on the keep-out's south edge (y = 73.98 um). Each pin
+is an M3 stub, 0.018 x 0.27 um, on an M3 track over the row that was removed
+below the keep-out. It ends on the keep-out's edge, so that the monitor's own
+M3 wires meet it end on and no block shape enters the keep-out below M5. The
+stubs start 1.9 um in from the keep-out's west edge, at x = 76.005 + 0.576 i um
+(16 M3 tracks apart), with ``mon_ctrl_out[0..7]`` first and
+``mon_status_in[0..7]`` after them, so the two groups keep the same order as at
+the south edge. They span x 76.0 to 84.6 um, over the south vertex row's V4
 (x 81.4 to 114.6, top edge at y 46.8), west of its first channel and 27 um
 above it. The keep-out's west edge is 2 um from the triangle frames, too
 narrow for pins, and its east edge faces the keep RAM.
+
+The router draws its wire to the end of a stub. Where that end touched the
+keep-out's M3 obstruction, the router marked a short on every stub, and with a
+notch of one M3 spacing above each stub it marked the line-end keep-out and the
+corner spacing of M3 (31 nm ahead of a line end, 12.5 nm beside it, 20 nm
+between corners) on every stub. The M3 obstruction therefore leaves a notch
+above each stub 0.036 um deep and 0.09 um wide (one M3 pitch beyond the stub on
+each side). No wire fits in a notch, since a line end there would stand closer
+than 31 nm to the obstruction above it. The floorplan check accepts such a
+notch only above one of the monitor's stubs, and its keep-out metal check finds
+any block shape that enters one.
 
 Every pin of release 1.1 stays where its layout put it. The pin placer's
 result follows the netlist's names, and the renumbered netlist of this release
@@ -726,63 +741,76 @@ the old pins from a table that ``flow/pin_table.py`` generated from release
 Route
 -----
 
-Each feedthrough runs north from its south pin through the west column, below
-the triangle frames (whose lowest edge is at y = 61.9 um), turns east across
-x 61 to 76 um and rises through the band between the south vertex row and the
-keep-out to its stub. That is about 95 um of wire, about 1,500 um for all 16.
-The west column holds no macro south of the frames, the band below the keep-out
-holds rows only, and the route crosses no channel between vertex frames, so it
-takes nothing from the channels' 50 % track budget. At the south edge the 16
-wires arrive four tracks apart over a 3.8 um stretch where no wire arrived
-before. The route is the router's, and the run record reads it from the
-congestion map at global route.
+The router takes each feedthrough east on M6 along the south edge to x about
+75 um and north on M5 or M7 between x 73 and 75.2 um to the buffer below its
+stub, with the synthesized buffer in the west column about 25 um up. That is
+about 95 um of wire, about 1,500 um for all 16. The west column holds no macro
+south of the triangle frames, the band below the keep-out holds rows only, and
+the route crosses no channel between vertex frames, so it takes nothing from
+the channels' 50 % track budget. At the south edge the 16 wires arrive four
+tracks apart over a 3.8 um stretch where no wire arrived before. Global routing
+of the first placement had no overflow.
 
 Supply
 ------
 
 The monitor draws at most 1 mW from the block's ``VDD`` and ``VSS``. The M5
 straps of the core grid cross the keep-out: 12 for each supply, 0.12 um wide at
-a 5.4 um pitch, joined to the M6 straps over the keep-out and through M7 to the
-M8 and M9 straps. The grid stage adds each strap, clipped to the keep-out, to
-its supply's pin, so the abstract shows 24 supply shapes on M5 over the
-keep-out. The monitor drops V4 vias from its own M4 onto them. The M8 and M9
-straps remain the block's supply pins toward the top level, and the sign-off's
-drop analysis still feeds each supply there.
+a 5.4 um pitch (``VSS`` at x = 75.840 + 5.4 k um, ``VDD`` at
+x = 76.032 + 5.4 k um, k = 0 to 11), each continuous from y 73.98 to 137.70 um
+and joined to the M6 straps over the keep-out and through M7 to the M8 and M9
+straps. The grid stage adds each strap, clipped to the keep-out, to its
+supply's pin, so the abstract shows 24 supply shapes on M5 over the keep-out.
+The M8 and M9 straps remain the block's supply pins toward the top level, and
+the sign-off's drop analysis still feeds each supply there.
+
+The monitor's own layout ends at M4, so the V4 vias between its M4 supply
+rails and the straps are the top level's shapes, like any via of a top-level
+grid. Their M5 enclosure must stay inside the strap, and the monitor's M4
+supply rails must cross under the strap positions above. The grid stage finds
+the keep-out as the only hard placement blockage, and stops if there is another.
 
 At 0.7 V the monitor draws about 1.4 mA, under 1 % of the block's own current
-(214 mW in release 1.1). The run record estimates the drop that it adds at the
-keep-out.
+(214 mW in release 1.1). The block keeps 21 mV (3 %) for its own drop, as
+before, and the monitor's share of the drop toward its straps is the top
+level's to set. The run record gives the block's drop at the straps over the
+keep-out, from the sign-off's analysis, and an own estimate of what the
+monitor's current adds to it.
 
 Timing bound
 ------------
 
 The top level reads ``mon_status_out`` through synchronizers on the fabric
-clock (2.5 ns) and holds ``mon_ctrl_in`` steady for many of the monitor's
-reference cycles. What the block must bound is the spread between the bits of
-one word: it has to settle well within one fabric period, so that a word that
-changes is sampled old or new across the top's synchronizers in one or two
-fabric cycles. Each feedthrough gets a ``set_max_delay`` of 500 ps, a fifth of
-the fabric period and under the specification's 0.937 ns for bounded paths, with
-its hold check cut, in the functional and the shift mode. The 95 um route is
-estimated at well under 200 ps at SS, so the bound is met with margin and
-still catches a detour of the router.
+clock (2.5 ns). With one synchronizer per bit, a word that changes can be read
+as a mix of old and new bits for one fabric cycle, whatever the skew, so the
+top level must qualify what it reads: by two equal successive samples, by a
+qualifier bit that the monitor changes last, or by a Gray-coded word. Each of
+those works only if the bits of one word settle within a known part of a fabric
+period. The block takes a fifth of it: each feedthrough gets a
+``set_max_delay`` of 500 ps, under the specification's 0.937 ns for bounded
+paths, with its hold check cut, in the functional and the shift mode. The rest
+of the period is left to the monitor's output skew and the top level's wires.
+At global route the slowest feedthrough took 161 ps at SS, so the bound is met
+with margin and still catches a detour of the router.
 
 Keep-out and rules
 ------------------
 
 The keep-out keeps every rule it had: no cell, macro, row or M1 to M4 shape of
-the block, power included. The stubs lie outside it, and the supply shapes are
+the block, power included. The stubs end on its edge, and the supply shapes are
 straps that crossed it before. Scan and both resets are untouched, since no
 feedthrough passes a register. The kit-update ECO keeps ports, pins, outline
 and the layers from V7 up, as before, so it keeps the new pins too.
 
 The abstract leaves M1 to M4 open over exactly the keep-out and shows the 32
 new pins and the 24 supply shapes over the keep-out, so the top level can place
-the monitor there and wire it on M1 to M4. The largest monitor that fits is
-the keep-out less the room its own wires need to reach the stubs on the south
-side. The monitor abstract of the project's check is 58.32 x 58.32 um, with
-2.6 um all round, its 16 signal pins on its south side and its supply pins on
-M4.
+the monitor there and wire it on M1 to M4. The kit's technology LEF defines no
+overlap layer, so the abstract cannot carry the block's rectilinear outline,
+and the top level places the monitor as a fixed instance inside the block's
+rectangle. The largest monitor that fits is the keep-out less the room its own
+wires need to reach the stubs on the south side. The monitor abstract of the
+project's check is 58.32 x 58.32 um, with 2.6 um all round, its 16 signal pins
+on its south side and its supply pins on M4.
 
 Clocking
 ========
