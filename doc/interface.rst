@@ -166,8 +166,44 @@ Ports
      - 16
      -
      - scan chain outputs, 0 in the RTL until scan is inserted
+   * - ``mon_ctrl_in``
+     - in
+     - 8
+     -
+     - from the top level to the process and thermal monitor, at the south edge
+   * - ``mon_ctrl_out``
+     - out
+     - 8
+     -
+     - ``mon_ctrl_in`` passed to the monitor, at the keep-out
+   * - ``mon_status_in``
+     - in
+     - 8
+     -
+     - from the monitor to the top level, at the keep-out
+   * - ``mon_status_out``
+     - out
+     - 8
+     -
+     - ``mon_status_in`` passed to the top level, at the south edge
 
-Every output is driven from a flop.
+Every output but the monitor's is driven from a flop.
+
+Monitor feedthroughs
+====================
+
+The GPU's process and thermal monitor sits in the block's keep-out. The block
+passes its 16 signals between the keep-out and the top level, bit for bit
+(``mon_ctrl_out[i]`` = ``mon_ctrl_in[i]`` and ``mon_status_out[i]`` =
+``mon_status_in[i]``), through buffers alone. A feedthrough depends on no clock,
+reset or register, so it follows its input at all times: in functional
+operation, in scan shift, while ``core_rst_n`` or ``hresetn`` is asserted and
+as either is released. The signals are asynchronous to both clocks. Each
+feedthrough's delay is at most 500 ps at every corner, and the block makes no
+hold promise for them, so the top level synchronizes what it samples.
+
+The monitor's supply is the block's ``VDD`` and ``VSS``, taken from the M5
+straps that cross the keep-out. It may draw 1 mW.
 
 Streams
 =======

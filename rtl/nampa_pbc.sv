@@ -43,7 +43,13 @@ module nampa_pbc
   // scan
   input  logic                     scan_en,
   input  logic [15:0]              scan_in,
-  output logic [15:0]              scan_out
+  output logic [15:0]              scan_out,
+
+  // process and thermal monitor feedthroughs
+  input  logic [7:0]               mon_ctrl_in,
+  output logic [7:0]               mon_ctrl_out,
+  input  logic [7:0]               mon_status_in,
+  output logic [7:0]               mon_status_out
 );
 
   // Two passes need one bit of pass number, three or more need two.
@@ -673,5 +679,10 @@ module nampa_pbc
       .rdata(fifo_rdata[b])
     );
   end
+
+  // Pass the monitor's signals through
+  // They pass no clock, reset or register of the block, so they follow their inputs in every mode.
+  assign mon_ctrl_out   = mon_ctrl_in;
+  assign mon_status_out = mon_status_in;
 
 endmodule
