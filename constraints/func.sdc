@@ -94,3 +94,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # bound and no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# The monitor's feedthroughs are asynchronous to both clocks and pass no register.
+# Each pin-to-pin path gets the plan's bound of a fifth of the fabric period and no hold check.
+set monitor_bound 500
+set_max_delay $monitor_bound -ignore_clock_latency -from [get_ports {mon_ctrl_in[*]}] -to [get_ports {mon_ctrl_out[*]}]
+set_max_delay $monitor_bound -ignore_clock_latency -from [get_ports {mon_status_in[*]}] -to [get_ports {mon_status_out[*]}]
+set_false_path -hold -from [get_ports {mon_ctrl_in[*] mon_status_in[*]}]

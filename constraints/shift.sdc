@@ -69,3 +69,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # bound and no hold check.
 set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# The monitor's feedthroughs keep the bound of the functional mode and have no hold check.
+set_max_delay 500 -ignore_clock_latency -from [get_ports {mon_ctrl_in[*]}] -to [get_ports {mon_ctrl_out[*]}]
+set_max_delay 500 -ignore_clock_latency -from [get_ports {mon_status_in[*]}] -to [get_ports {mon_status_out[*]}]
+set_false_path -hold -from [get_ports {mon_ctrl_in[*] mon_status_in[*]}]
