@@ -42,7 +42,7 @@ define run_stage
 	  echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/$(1)/$(1).log
 endef
 
-.PHONY: floorplan pdn scan place picture check check-fails check-final check-final-fails check-outline-fails gating gating-fails place-fails rate-fails mutant-proofs mutant-proofs-fails review-fails early ci flow-clean FORCE
+.PHONY: floorplan pdn scan place picture check check-fails check-pin-fails check-notch-fails pdn-fails check-final check-final-fails check-outline-fails gating gating-fails place-fails rate-fails mutant-proofs mutant-proofs-fails review-fails early ci flow-clean FORCE
 
 # Floorplan
 $(BUILD_DIR)/floorplan/inputs.md5: flow/setup.tcl flow/outline.tcl flow/floorplan.tcl $(NETLIST) $(FLOW_SDC) FORCE
@@ -105,6 +105,33 @@ check-fails: $(BUILD_DIR)/place/nampa_pbc.odb
 	  echo "check passed a turned macro"; exit 1; fi
 	grep -q "^FAIL  macro-orient" $(BUILD_DIR)/check/turned.log
 	grep "^FAIL" $(BUILD_DIR)/check/turned.log
+
+# The check must fail on a design with a monitor pin inside the keep-out
+check-pin-fails: $(BUILD_DIR)/place/nampa_pbc.odb
+	@mkdir -p $(BUILD_DIR)/check
+	CHECK_SOURCE=$(FLOW_BUILD)/place/nampa_pbc.odb CHECK_DB=$(FLOW_BUILD)/check/keepout_pin.odb $(PNR_RUN) tests/cases/keepout_pin.tcl
+	if CHECK_DB=$(FLOW_BUILD)/check/keepout_pin.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/check/keepout_pin.log 2>&1; then \
+	  echo "check passed a monitor pin inside the keep-out"; exit 1; fi
+	grep -q "^FAIL  pin-sides" $(BUILD_DIR)/check/keepout_pin.log
+	grep "^FAIL" $(BUILD_DIR)/check/keepout_pin.log
+
+# The check must fail on a keep-out whose M3 obstruction leaves a gap wider than one stub's notch
+check-notch-fails: $(BUILD_DIR)/place/nampa_pbc.odb
+	@mkdir -p $(BUILD_DIR)/check
+	CHECK_SOURCE=$(FLOW_BUILD)/place/nampa_pbc.odb CHECK_DB=$(FLOW_BUILD)/check/wide_notch.odb $(PNR_RUN) tests/cases/wide_notch.tcl
+	if CHECK_DB=$(FLOW_BUILD)/check/wide_notch.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/check/wide_notch.log 2>&1; then \
+	  echo "check passed a wide gap in the keep-out's M3 obstruction"; exit 1; fi
+	grep -q "^FAIL  keep-out-blocked" $(BUILD_DIR)/check/wide_notch.log
+	grep "^FAIL" $(BUILD_DIR)/check/wide_notch.log
+
+# The grid stage must stop on a floorplan with a second hard placement blockage
+pdn-fails: $(BUILD_DIR)/floorplan/nampa_pbc.odb
+	@mkdir -p $(BUILD_DIR)/check/pdn_fails/floorplan
+	CHECK_SOURCE=$(FLOW_BUILD)/floorplan/nampa_pbc.odb CHECK_DB=$(FLOW_BUILD)/check/pdn_fails/floorplan/nampa_pbc.odb \
+	  $(PNR_RUN) tests/cases/second_blockage.tcl
+	if FLOW_BUILD=$(FLOW_BUILD)/check/pdn_fails $(PNR_RUN) flow/pdn.tcl > $(BUILD_DIR)/check/pdn_fails/pdn.log 2>&1; then \
+	  echo "the grid stage passed a second hard blockage"; exit 1; fi
+	grep "hard placement blockages" $(BUILD_DIR)/check/pdn_fails/pdn.log
 
 # Floorplan check on the routed database
 check-final: $(BUILD_DIR)/final/nampa_pbc.odb
@@ -228,7 +255,7 @@ early: $(BUILD_DIR)/place/nampa_pbc.def
 # netlist with the RTL, the floorplan check and the early sign-off.
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
-	$(MAKE) place check check-fails place-fails scan-sim scan-sim-fails reset-sim reset-sim-fails
+	$(MAKE) place check check-fails check-pin-fails check-notch-fails pdn-fails place-fails scan-sim scan-sim-fails reset-sim reset-sim-fails
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD_DIR)/place/nampa_pbc.v EQUIV_REMOVE_PORTS=scan_out EQUIV_DIR=$(BUILD_DIR)/place/equiv
 	$(MAKE) early
 
@@ -248,7 +275,7 @@ include eco/eco.mk
 signoff:
 	@rm -f $(BUILD_DIR)/signoff/full.rc $(BUILD_DIR)/signoff/eco.rc
 	$(MAKE) place check finish gds views
-	$(MAKE) check-final check-final-fails check-outline-fails gating gating-fails
+	$(MAKE) check-final check-final-fails check-outline-fails check-pin-fails check-notch-fails pdn-fails gating gating-fails
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-netlist RESET_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v RESET_PLUSARGS=+scan_out_free RESET_SIM_DIR=$(BUILD_DIR)/checks/reset_final

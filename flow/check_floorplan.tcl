@@ -92,11 +92,46 @@ foreach row [$block getRows] {
 result keep-out-rows [expr {$rows_inside == 0}] "$rows_inside rows inside"
 
 # Look for metal below M5 in the keep-out
+# M3 may leave a notch one pitch deep above each of the monitor's stubs, at most a pitch wider on each side.
 set covered {}
+set notch_depth [expr {round(0.036 * $dbu)}]
+set notch_width [expr {round(0.090 * $dbu)}]
+set strip {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
   if {[$box xMin] <= $kx0 && [$box yMin] <= $ky0 && [$box xMax] >= $kx1 && [$box yMax] >= $ky1} {
-    lappend covered [[$box getTechLayer] getName]
+    lappend covered $layer
+  } elseif {$layer eq "M3" && [$box xMin] <= $kx0 && [$box yMin] <= $ky0 + $notch_depth && [$box xMax] >= $kx1 && [$box yMax] >= $ky1} {
+    lappend covered M3_upper
+  } elseif {$layer eq "M3" && [$box yMin] <= $ky0 && [$box yMax] >= $ky0 + $notch_depth} {
+    lappend strip [list [$box xMin] [$box xMax]]
+  }
+}
+set notch_faults {}
+if {"M3" ni $covered && "M3_upper" in $covered} {
+  set reach $kx0
+  foreach piece [lsort -integer -index 0 $strip] {
+    lassign $piece x0 x1
+    if {$x0 > $reach} {
+      set notch_pins 0
+      foreach bterm [$block getBTerms] {
+        set box [$bterm getBBox]
+        if {[$box yMax] == $ky0 && [$box xMin] >= $reach && [$box xMax] <= $x0} {
+          incr notch_pins
+        }
+      }
+      if {$x0 - $reach > $notch_width || $notch_pins != 1} {
+        lappend notch_faults "[microns $reach] to [microns $x0]"
+      }
+    }
+    set reach [expr {max($reach, $x1)}]
+  }
+  if {$reach < $kx1} {
+    lappend notch_faults "[microns $reach] to [microns $kx1]"
+  }
+  if {[llength $notch_faults] == 0} {
+    lappend covered M3
   }
 }
 set missing {}
@@ -104,6 +139,9 @@ foreach layer {M1 M2 M3 M4} {
   if {$layer ni $covered} {
     lappend missing $layer
   }
+}
+if {[llength $notch_faults]} {
+  lappend missing "(M3 gaps at the south edge not above one pin or too wide: [lrange $notch_faults 0 3])"
 }
 result keep-out-blocked [expr {[llength $missing] == 0}] "routing obstructions missing on: [expr {[llength $missing] ? $missing : {none}}]"
 set low_shapes 0
@@ -285,6 +323,7 @@ result macro-place [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [j
 
 # Check pin sides
 # Stream pins take the west band between the macro rows, output pins the east band, the rest the south-west.
+# The monitor's fabric pins join the south-west, and its own pins stand on the keep-out's south edge.
 set band_low 46.8
 set band_high [expr {$height - 46.8}]
 set south_row [macro "gen_frame\[4\].u_vertex_ram.u_macro"]
@@ -300,6 +339,13 @@ if {$left_pair ne "" && $right_pair ne ""} {
 set misplaced {}
 set counted 0
 set supply_faults {}
+set monitor_supply 0
+set monitor_fabric {}
+set monitor_side {}
+foreach bit {0 1 2 3 4 5 6 7} {
+  lappend monitor_fabric "mon_ctrl_in\[$bit\]" "mon_status_out\[$bit\]"
+  lappend monitor_side "mon_ctrl_out\[$bit\]" "mon_status_in\[$bit\]"
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -311,12 +357,26 @@ foreach bterm [$block getBTerms] {
   if {[$net isSpecial]} {
     foreach pin [$bterm getBPins] {
       foreach pin_box [$pin getBoxes] {
-        if {[[$pin_box getTechLayer] getName] ni {M8 M9}} {
-          lappend supply_faults "$name on [[$pin_box getTechLayer] getName]"
+        set layer [[$pin_box getTechLayer] getName]
+        if {$layer eq "M5" && [$pin_box xMin] >= $kx0 && [$pin_box xMax] <= $kx1 \
+            && [$pin_box yMin] >= $ky0 && [$pin_box yMax] <= $ky1} {
+          incr monitor_supply
+        } elseif {$layer ni {M8 M9}} {
+          lappend supply_faults "$name on $layer"
         }
       }
     }
     continue
+  }
+
+  # Refuse any signal pin below M5 inside the keep-out
+  foreach pin [$bterm getBPins] {
+    foreach pin_box [$pin getBoxes] {
+      if {[[$pin_box getTechLayer] getRoutingLevel] <= 4 && [$pin_box xMax] > $kx0 && [$pin_box xMin] < $kx1 \
+          && [$pin_box yMax] > $ky0 && [$pin_box yMin] < $ky1} {
+        lappend misplaced "$name inside the keep-out on [[$pin_box getTechLayer] getName]"
+      }
+    }
   }
   incr counted
   set edge none
@@ -339,6 +399,12 @@ foreach bterm [$block getBTerms] {
     set fits [expr {$edge eq "south" && $x > $gap_west && $x < $gap_east}]
   } elseif {[string match h* $name] || $name eq "core_rst_n" || [string match scan_* $name]} {
     set fits [expr {$edge eq "south" && $x < $southwest_end}]
+  } elseif {$name in $monitor_fabric} {
+    set fits [expr {$edge eq "south" && $x < $southwest_end}]
+  } elseif {$name in $monitor_side} {
+    # The monitor's own pins stand on M3 below the keep-out's south edge and end on it.
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set fits [expr {$edge eq "none" && $layer eq "M3" && [$box yMax] == $ky0 && [$box xMin] >= $kx0 && [$box xMax] <= $kx1}]
   } else {
     set fits 0
   }
@@ -347,7 +413,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 result pin-sides [expr {[llength $misplaced] == 0 && $counted > 0}] "$counted signal pins, [llength $misplaced] misplaced [lrange $misplaced 0 3]"
-result supply-pins [expr {[llength $supply_faults] == 0}] "supply pins on M8 and M9 only[expr {[llength $supply_faults] ? ": [lrange $supply_faults 0 3]" : ""}]"
+result supply-pins [expr {[llength $supply_faults] == 0 && $monitor_supply > 0}] \
+  "supply pins on M8 and M9, and $monitor_supply M5 shapes inside the keep-out for the monitor[expr {[llength $supply_faults] ? ", others: [lrange $supply_faults 0 3]" : ""}]"
 
 # Check routing layers
 set low [$block getMinRoutingLayer]

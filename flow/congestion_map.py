@@ -227,6 +227,13 @@ def main():
     print(f"congestion map: east column mean {100.0 * east_usage.mean():.1f} %, busiest bin {100.0 * east_usage.max():.1f} %, "
           f"bins over 100 % {int((east_usage > 1.0).sum())}")
 
+    # Print the monitor feedthroughs' south edge and corridor
+    for name, (x0, y0, x1, y1) in (("south edge at the monitor pins", (50.0, 0.0, 80.0, 10.0)),
+                                   ("monitor corridor", (65.0, 10.0, 90.0, 74.0))):
+        window = binned[int(y0 / size):int(numpy.ceil(y1 / size)), int(x0 / size):int(numpy.ceil(x1 / size))]
+        print(f"congestion map: {name} (x {x0:.0f} to {x1:.0f}, y {y0:.0f} to {y1:.0f} um) mean {100.0 * window.mean():.1f} %, "
+              f"busiest bin {100.0 * window.max():.1f} %, bins over 100 % {int((window > 1.0).sum())}")
+
 
 if __name__ == "__main__":
     main()

@@ -156,8 +156,9 @@ put_macro {u_keep_ram\.u_macro} fakeregfile_128x64 [expr {$keepout_x1 + $keepout
 # Block the keep-out
 # Rows are removed outright, so no rail, tap or filler can land there.
 # One more row goes above and below, because a row's rail straddles its edge.
+# M3 is blocked with the monitor's pins, further down.
 create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
-foreach layer {M1 M2 M3 M4} {
+foreach layer {M1 M2 M4} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
     [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
     [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}]
@@ -196,31 +197,94 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Signals stay on M2 to M7, and M8 and M9 are left to the power grid.
 set_routing_layers -signal M2-M7
 
-# Place the clock pin at the south gap
-# Pins on the north-south edges use M7, which carries no supply strap.
-set clock_x [expr {$pair_x1 + $vertex_width + $gap / 2.0}]
-place_pin -pin_name core_clk -layer M7 -location [list $clock_x 0] -force_to_die_boundary
-
-# Place the stream, bus and test pins
-set band_y0 [expr {$vertex_height + 2.0}]
-set band_y1 [expr {$height - $vertex_height - 2.0}]
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-      }
-    }
+# Place the frozen pins
+# Every pin of release 1.1 goes back exactly where its layout put it, from a table of that layout.
+# The pin placer's choice follows the netlist's names, and the renumbered netlist of the monitor's release moved 717 of the 730 pins.
+# The table holds what it made of the rules: the streams on M4 in the middle band of the west edge, pb_* likewise east,
+# core_clk at the south gap and the bus, reset and scan pins along the west column's south edge, both on M7.
+set table [open $::env(FLOW_DIR)/pins_release11.tsv]
+set frozen_pins 0
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
   }
-  return $names
+  lassign $line name layer x0 y0 x1 y1 status
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "frozen pin $name is not a port of the netlist"
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[$db getTech] findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus [string map {PLACED PLACED FIXED FIRM} $status]
+  incr frozen_pins
 }
-set stream_pins [port_names {vin_* tin_*}]
-set output_pins [port_names {pb_*}]
-set south_pins [port_names {h* core_rst_n scan_*}]
-set_io_pin_constraint -pin_names $stream_pins -region left:${band_y0}-${band_y1}
-set_io_pin_constraint -pin_names $output_pins -region right:${band_y0}-${band_y1}
-set_io_pin_constraint -pin_names $south_pins -region bottom:2-[expr {$pair_x0 - 2.0}]
-place_pins -hor_layers M4 -ver_layers M7
+close $table
+puts "frozen pins: $frozen_pins"
+
+# Check the clock pin against the south gap
+set clock_x [expr {round(($pair_x1 + $vertex_width + $gap / 2.0) * $dbu)}]
+set clock_box [[$block findBTerm core_clk] getBBox]
+if {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - $clock_x) > round(0.064 * $dbu)} {
+  error "core_clk stands at x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}], not in the south gap at $clock_x"
+}
+
+# Place the monitor's fabric pins at the south edge
+# They take the east end of the stretch that the bus pins leave free, 0.64 um west of core_rst_n and nearest the keep-out, four M7 tracks apart.
+set monitor_south_x 57.104
+set monitor_south_pitch 0.256
+set monitor_south [concat [lmap bit {0 1 2 3 4 5 6 7} {string cat "mon_ctrl_in\[$bit\]"}] \
+  [lmap bit {0 1 2 3 4 5 6 7} {string cat "mon_status_out\[$bit\]"}]]
+foreach name $monitor_south {
+  place_pin -pin_name $name -layer M7 -location [list $monitor_south_x 0] -force_to_die_boundary
+  set monitor_south_x [expr {$monitor_south_x + $monitor_south_pitch}]
+}
+
+# Place the monitor's own pins on the keep-out's south edge
+# Each is an M3 stub on a track below the keep-out, over the row that was removed there, ending on the keep-out's edge so that the monitor's M3 wires meet it end on.
+# They start 1.9 um in from the keep-out's west edge, above the south vertex row and clear of its first channel, 16 tracks apart.
+set monitor_inner [concat [lmap bit {0 1 2 3 4 5 6 7} {string cat "mon_ctrl_out\[$bit\]"}] \
+  [lmap bit {0 1 2 3 4 5 6 7} {string cat "mon_status_in\[$bit\]"}]]
+set m3 [[$db getTech] findLayer M3]
+set m3_pitch [expr {round(0.036 * $dbu)}]
+set m3_offset [expr {round(0.009 * $dbu)}]
+set half_width [expr {round(0.009 * $dbu)}]
+set stub [expr {round($row_height * $dbu)}]
+set inner_x [expr {int(ceil(double(round(($keepout_x0 + 1.9) * $dbu) - $m3_offset) / $m3_pitch)) * $m3_pitch + $m3_offset}]
+set inner_top [expr {round($keepout_y0 * $dbu)}]
+set notch_side [expr {round(0.036 * $dbu)}]
+set notch_depth [expr {round(0.036 * $dbu)}]
+set notches {}
+foreach name $monitor_inner {
+  set bterm [$block findBTerm $name]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $m3 [expr {$inner_x - $half_width}] [expr {$inner_top - $stub}] [expr {$inner_x + $half_width}] $inner_top
+  $pin setPlacementStatus FIRM
+  puts [format "monitor pin %-18s M3 x %.3f y %.3f to %.3f" $name [expr {double($inner_x) / $dbu}] \
+    [expr {double($inner_top - $stub) / $dbu}] [expr {double($inner_top) / $dbu}]]
+  lappend notches [expr {$inner_x - $half_width - $notch_side}] [expr {$inner_x + $half_width + $notch_side}]
+  set inner_x [expr {$inner_x + 16 * $m3_pitch}]
+}
+
+# Block M3 over the keep-out, with a notch above each stub
+# The router draws its wire to the end of a stub, and where that end touched the obstruction it marked a short on every stub.
+# Each notch is one M3 pitch deep and a pitch wider than the stub on each side, which clears the line-end keep-out (31 nm ahead,
+# 12.5 nm aside) and the 20 nm corner spacing of M3. A wire of its own would end too close to the obstruction above it.
+set m3_x0 [expr {round($keepout_x0 * $dbu)}]
+set m3_x1 [expr {round($keepout_x1 * $dbu)}]
+set m3_y1 [expr {round($keepout_y1 * $dbu)}]
+odb::dbObstruction_create $block $m3 $m3_x0 [expr {$inner_top + $notch_depth}] $m3_x1 $m3_y1
+set piece_x0 $m3_x0
+foreach {notch_x0 notch_x1} $notches {
+  odb::dbObstruction_create $block $m3 $piece_x0 $inner_top $notch_x0 [expr {$inner_top + $notch_depth}]
+  set piece_x0 $notch_x1
+}
+odb::dbObstruction_create $block $m3 $piece_x0 $inner_top $m3_x1 [expr {$inner_top + $notch_depth}]
+
+# Stop on a port without a pin
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin"
+  }
+}
 
 save_stage floorplan

@@ -67,6 +67,45 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Expose the M5 straps over the keep-out as supply pins
+# The monitor inside the keep-out lands its V4 vias on them.
+# Each shape is the strap clipped to the keep-out, so that no pin lies over the block's own cells.
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend hard_blockages $blockage
+  }
+}
+if {[llength $hard_blockages] != 1} {
+  error "[llength $hard_blockages] hard placement blockages, where the keep-out should be the only one"
+}
+set keepout [[lindex $hard_blockages 0] getBBox]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set x0 [expr {max([$box xMin], [$keepout xMin])}]
+      set x1 [expr {min([$box xMax], [$keepout xMax])}]
+      set y0 [expr {max([$box yMin], [$keepout yMin])}]
+      set y1 [expr {min([$box yMax], [$keepout yMax])}]
+      if {$x1 - $x0 == [$box getDX] && $y1 - $y0 == [$keepout getDY]} {
+        odb::dbBox_create $pin [$box getTechLayer] $x0 $y0 $x1 $y1
+        incr count
+      }
+    }
+  }
+  $pin setPlacementStatus FIRM
+  puts "$net_name pin: $count M5 straps over the keep-out"
+  if {$count < 10} {
+    error "$net_name has $count M5 straps over the keep-out"
+  }
+}
+
 # Check both supplies
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -11,6 +11,57 @@ global_placement -timing_driven -density 0.60
 # Stitch the chains
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# Buffer the monitor's feedthroughs at both ends
+# The port buffering leaves an input alone when its only load is a buffer, which left each feedthrough pin driving up to 95 um of route.
+# Every monitor pin gets a buffer of its own placed beside it, which repair may not remove or resize.
+set lib_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set monitor_buffers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match mon_* $port]} {
+    continue
+  }
+  set base [string map {[ _ ] {}} $port]
+  set net [$bterm getNet]
+  set inner [odb::dbNet_create $block ${base}_buffered]
+  set buffer [odb::dbInst_create $block $lib_buffer ${base}_buffer]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+
+  # Place it 1 um from its pin, inside the rows
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$lib_buffer getWidth] / 2}]
+  if {[$box yMin] == 0} {
+    set y [expr {round(1.0 * $dbu)}]
+  } else {
+    set y [expr {[$box yMin] - round(1.0 * $dbu) - [$lib_buffer getHeight]}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr monitor_buffers
+}
+global_connect
+puts "monitor buffers: $monitor_buffers"
+if {$monitor_buffers != 32} {
+  error "$monitor_buffers monitor buffers, 32 expected"
+}
+
 # Buffer the ports
 # Each switching port gets a buffer of its own, which also isolates the scan outputs from the chains.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
