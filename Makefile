@@ -157,6 +157,37 @@ check-final-fails: $(BUILD_DIR)/final/nampa_pbc.odb
 	grep -q "^FAIL  keep-out-metal" $(BUILD_DIR)/check/keepout_wire.log
 	grep "^FAIL" $(BUILD_DIR)/check/keepout_wire.log
 
+# Hand-off abstract check
+# A plain OpenROAD session places the check's monitor abstract in the keep-out of the hand-off
+# abstract and routes it to the block. The rules build no views, so run make views first.
+OPENROAD ?= openroad
+ABSTRACT_LEF ?= $(BUILD_DIR)/views/nampa_pbc.lef
+ABSTRACT_BLOATED_LEF ?= $(BUILD_DIR)/views/nampa_pbc_bloated.lef
+ABSTRACT_MONITOR_LEF ?= tests/cases/monitor.lef
+ABSTRACT_KEEPOUT ?= 74.088 73.980 137.646 137.700
+ABSTRACT_CHECK_DIR ?= $(BUILD_DIR)/abstract_check
+abstract_check = PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_LEF=$(abspath $(1)) ABSTRACT_MONITOR_LEF=$(abspath $(ABSTRACT_MONITOR_LEF)) \
+  ABSTRACT_KEEPOUT="$(ABSTRACT_KEEPOUT)" ABSTRACT_DIR=$(abspath $(2)) \
+  $(OPENROAD) -no_splash -exit -threads $(THREADS) flow/check_abstract.tcl
+
+.PHONY: abstract-check abstract-check-fails
+
+# Redo the views when the abstract script changes
+$(BUILD_DIR)/views/inputs.md5: flow/abstract.py
+
+abstract-check:
+	@mkdir -p $(ABSTRACT_CHECK_DIR)
+	$(call abstract_check,$(ABSTRACT_LEF),$(ABSTRACT_CHECK_DIR)/handoff) 2>&1 | tee $(ABSTRACT_CHECK_DIR)/handoff.log
+	tail -n 1 $(ABSTRACT_CHECK_DIR)/handoff.log | grep -q "^ABSTRACT CHECK PASS$$"
+
+# The check must fail on the abstract as the tool writes it, with the keep-out closed
+abstract-check-fails:
+	@mkdir -p $(ABSTRACT_CHECK_DIR)
+	if $(call abstract_check,$(ABSTRACT_BLOATED_LEF),$(ABSTRACT_CHECK_DIR)/bloated) > $(ABSTRACT_CHECK_DIR)/bloated.log 2>&1; then \
+	  echo "the abstract check passed the bloated abstract"; exit 1; fi
+	grep -E "^(abstract check: |  [a-z0-9])" $(ABSTRACT_CHECK_DIR)/bloated.log | tail -n 12
+	tail -n 1 $(ABSTRACT_CHECK_DIR)/bloated.log | grep "^ABSTRACT CHECK FAIL: "
+
 # Share of flops behind a clock gate, on the routed netlist
 GATING_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*) \
   $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_64x256.lib fakeram7_128x64.lib fakeregfile_128x64.lib)
@@ -274,7 +305,7 @@ include eco/eco.mk
 .PHONY: signoff signoff-eco signoff-verdicts
 signoff:
 	@rm -f $(BUILD_DIR)/signoff/full.rc $(BUILD_DIR)/signoff/eco.rc
-	$(MAKE) place check finish gds views
+	$(MAKE) place check finish gds views abstract-check abstract-check-fails
 	$(MAKE) check-final check-final-fails check-outline-fails check-pin-fails check-notch-fails pdn-fails gating gating-fails
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD_DIR)/final/nampa_pbc.v
 	$(MAKE) reset-sim
@@ -296,6 +327,8 @@ signoff-eco:
 	rc=0; signoff run signoff/nampa_pbc_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/eco 2>&1 | tee $(BUILD_DIR)/signoff/eco.log || rc=$$?; \
 	  echo "$$rc" > $(BUILD_DIR)/signoff/eco.rc
 	$(MAKE) handoff handoff-fails
+	$(MAKE) abstract-check abstract-check-fails ABSTRACT_LEF=$(BUILD_DIR)/handoff/nampa_pbc.lef \
+	  ABSTRACT_BLOATED_LEF=$(BUILD_DIR)/handoff/logs/nampa_pbc_bloated.lef ABSTRACT_CHECK_DIR=$(BUILD_DIR)/handoff/abstract_check
 
 # Both configurations are judged even when the first fails; make signoff then
 # fails here if either sign-off run ended with a non-zero status (FAIL or ERROR)
