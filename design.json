@@ -55,6 +55,7 @@
       "tb/pbc_ahb_master.sv",
       "tb/pbc_ahb_checker.sv",
       "tb/pbc_port_checker.sv",
+      "tb/pbc_feedthrough_checker.sv",
       "tb/nampa_pbc_tb.sv"
     ],
     "inc": [],
@@ -64,15 +65,15 @@
     "plusargs": [
       "+test=workload",
       "+test=saturate",
-      "+test=random +seed=24",
+      "+test=random,slow_writer +seed=24 +slow_seed=101",
       "+test=random +seed=2 +stall=60 +ready=40",
-      "+test=backpressure +seed=3",
+      "+test=backpressure,slow_writer +seed=3 +slow_seed=102",
       "+test=malformed",
-      "+test=ahb",
-      "+test=core_reset",
+      "+test=ahb,feedthrough",
+      "+test=core_reset,walker_reset",
       "+test=hresetn",
       "+test=restart",
-      "+test=shapes",
+      "+test=shapes,one_column",
       "+test=frames"
     ]
   },

@@ -42,6 +42,10 @@ module nampa_pbc_tb;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
+  logic [7:0] mon_ctrl_in = '0;
+  logic [7:0] mon_ctrl_out;
+  logic [7:0] mon_status_in = '0;
+  logic [7:0] mon_status_out;
 
   nampa_pbc dut (
     .core_clk   (core_clk),
@@ -72,7 +76,11 @@ module nampa_pbc_tb;
     .hresp      (hresp),
     .scan_en    (scan_en),
     .scan_in    (scan_in),
-    .scan_out   (scan_out)
+    .scan_out   (scan_out),
+    .mon_ctrl_in    (mon_ctrl_in),
+    .mon_ctrl_out   (mon_ctrl_out),
+    .mon_status_in  (mon_status_in),
+    .mon_status_out (mon_status_out)
   );
 
   // bench agents
@@ -141,6 +149,49 @@ module nampa_pbc_tb;
     .pb_addr    (pb_addr),
     .pb_data    (pb_data)
   );
+
+  pbc_feedthrough_checker feedthrough_check (
+    .mon_ctrl_in    (mon_ctrl_in),
+    .mon_ctrl_out   (mon_ctrl_out),
+    .mon_status_in  (mon_status_in),
+    .mon_status_out (mon_status_out)
+  );
+
+  // feedthrough inputs in every test
+  bit feedthrough_by_test = 1'b0;
+
+  function automatic logic [15:0] feedthrough_word(int step, logic [15:0] noise);
+    int place;
+    place = step % 48;
+    if (place < 16) begin
+      return 16'h0001 << place;
+    end
+    if (place < 32) begin
+      return ~(16'h0001 << (place - 16));
+    end
+    return noise;
+  endfunction
+
+  // Step the inputs through a walking one, a walking zero and pseudo-random
+  // words, 7 to 39 ns apart, so that the steps follow neither clock. The
+  // steps come from a shift register of their own, because a draw from
+  // $urandom here would change the traffic of every test.
+  initial begin
+    logic [15:0] noise;
+    int step;
+    int gap_ps;
+    noise = 16'hACE1;
+    step = 0;
+    forever begin
+      noise = {noise[14:0], noise[15] ^ noise[13] ^ noise[12] ^ noise[10]};
+      gap_ps = 7000 + 31 * noise[9:0];
+      #(gap_ps * 1ps);
+      if (!feedthrough_by_test) begin
+        {mon_ctrl_in, mon_status_in} = feedthrough_word(step, noise);
+        step++;
+      end
+    end
+  end
 
   // clock generation
   initial begin
@@ -254,6 +305,7 @@ module nampa_pbc_tb;
   int stall_percent = 30;
   int ready_percent = 70;
   longint cycle_limit = 150000;
+  longint test_start_cycle = 0;
   bit completed = 1'b0;
 
   final begin
@@ -265,7 +317,8 @@ module nampa_pbc_tb;
 
   // watchdog
   always @(posedge core_clk) begin
-    if (core_cycle > cycle_limit) begin
+    // Each test of a run has the limit to itself.
+    if (core_cycle - test_start_cycle > cycle_limit) begin
       fail($sformatf("watchdog: the run passed %0d core cycles", cycle_limit));
       report_pending();
       $finish;
@@ -1280,16 +1333,264 @@ module nampa_pbc_tb;
     check_status();
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("stall=%d", stall_percent));
-    void'($value$plusargs("ready=%d", ready_percent));
-    void'($urandom(seed));
-    note($sformatf("test %s, seed %0d, core_clk %0d ps, hclk %0d ps", test_name, seed, core_low_ps + core_high_ps,
-                   2 * HCLK_HALF_PS));
-    power_up();
-    case (test_name)
+  // Walk a one and then a zero through the 16 feedthrough inputs, between
+  // all-low and all-high words, and check the outputs after every step. The
+  // steps are 0.15 to 2 ns apart, so they land anywhere in both clocks'
+  // periods, and the first one is taken at once.
+  task automatic walk_feedthroughs(input string when);
+    logic [15:0] words[$];
+    logic [15:0] earlier;
+    logic [15:0] outputs;
+    logic [15:0] rose;
+    logic [15:0] fell;
+    words = '{16'h0000, 16'hFFFF, 16'h0000};
+    for (int place = 0; place < 16; place++) begin
+      words.push_back(16'h0001 << place);
+    end
+    words.push_back(16'h0000);
+    words.push_back(16'hFFFF);
+    for (int place = 0; place < 16; place++) begin
+      words.push_back(~(16'h0001 << place));
+    end
+    words.push_back(16'hFFFF);
+    words.push_back(16'h5555);
+    words.push_back(16'hAAAA);
+
+    feedthrough_by_test = 1'b1;
+    rose = '0;
+    fell = '0;
+    foreach (words[index]) begin
+      earlier = {mon_ctrl_out, mon_status_out};
+      {mon_ctrl_in, mon_status_in} = words[index];
+      #($urandom_range(2000, 150) * 1ps);
+      outputs = {mon_ctrl_out, mon_status_out};
+      if (outputs !== words[index]) begin
+        fail($sformatf("feedthrough %s: word 0x%04h gave mon_ctrl_out 0x%02h and mon_status_out 0x%02h", when,
+                       words[index], mon_ctrl_out, mon_status_out));
+      end
+      rose |= outputs & ~earlier;
+      fell |= ~outputs & earlier;
+    end
+    if (rose !== 16'hFFFF || fell !== 16'hFFFF) begin
+      fail($sformatf("feedthrough %s: outputs rose 0x%04h and fell 0x%04h, not every bit both ways", when, rose, fell));
+    end
+    note($sformatf("feedthrough %s: %0d words, every output followed", when, words.size()));
+  endtask
+
+  // Shift with the unit idle. In the RTL the clock gates open and the
+  // registers load their functional inputs, which leaves counters that no
+  // traffic moves away from their idle values. The writer is held and the
+  // port checks are off, because the outputs mean nothing until both resets.
+  task automatic shift_idle(input int cycles);
+    writer.hold_low = 1'b1;
+    checks_on = 1'b0;
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    note($sformatf("scan_en raised for %0d core cycles", cycles));
+    wait_core(cycles);
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    note("scan_en lowered");
+  endtask
+
+  // Both resets after a shift, hresetn first and then core_rst_n alone,
+  // each asserted and released between clock edges.
+  task automatic reset_after_shift(input int core_cycles);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    wait_hclk(4);
+    hresetn = 1'b1;
+    master.clear_mirror();
+    model.restart('0);
+    note("hresetn pulsed");
+    wait_core(8);
+    #($urandom_range(core_low_ps + core_high_ps - 2, 1) * 1ps);
+    core_rst_n = 1'b0;
+    note($sformatf("core_rst_n asserted at core cycle %0d", core_cycle));
+    wait_core(core_cycles);
+    #($urandom_range(core_low_ps + core_high_ps - 2, 1) * 1ps);
+    core_rst_n = 1'b1;
+    model.core_reset('0);
+    board.flush();
+    written_before_epoch = board.blocks_written;
+    epoch_beats = 0;
+    note($sformatf("core_rst_n released at core cycle %0d", core_cycle));
+    wait_core(8);
+    checks_on = 1'b1;
+  endtask
+
+  // feedthroughs in traffic, through each reset and in shift
+  task automatic test_feedthrough();
+    configure(32'h0210_0000, 1'b1);
+    start_writer(70);
+    set_stalls(20);
+    for (int block = 0; block < 12; block++) begin
+      send(random_block(64, 128));
+    end
+
+    // in traffic
+    wait_started(2);
+    for (int walk = 0; walk < 4; walk++) begin
+      walk_feedthroughs($sformatf("in traffic, walk %0d", walk));
+      wait_core($urandom_range(400, 50));
+    end
+
+    // through a core reset in traffic, with a step at the release
+    fork
+      pulse_core_reset(120);
+      begin
+        wait (core_rst_n === 1'b0);
+        walk_feedthroughs("with core_rst_n asserted");
+        wait (core_rst_n === 1'b1);
+        walk_feedthroughs("as core_rst_n releases");
+      end
+    join
+    for (int block = 0; block < 4; block++) begin
+      send(random_block(64, 128));
+    end
+    wait_quiescent();
+    check_status();
+
+    // through a register file reset, with a step at the release
+    @(negedge hclk);
+    hresetn = 1'b0;
+    fork
+      walk_feedthroughs("with hresetn asserted");
+      wait_hclk(4);
+    join
+    @(negedge hclk);
+    hresetn = 1'b1;
+    master.clear_mirror();
+    model.restart('0);
+    walk_feedthroughs("as hresetn releases");
+    configure(32'h0230_0000, 1'b1);
+    for (int block = 0; block < 4; block++) begin
+      send(random_block(64, 128));
+    end
+    wait_quiescent();
+    check_status();
+
+    // in shift, with a step as scan_en rises and falls
+    writer.hold_low = 1'b1;
+    checks_on = 1'b0;
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    walk_feedthroughs("with scan_en 1");
+    scan_en = 1'b0;
+    walk_feedthroughs("as scan_en falls");
+
+    // and through both resets at once
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    walk_feedthroughs("with both resets asserted");
+    @(negedge hclk);
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    walk_feedthroughs("as both resets release");
+    master.clear_mirror();
+    model.restart('0);
+    model.core_reset('0);
+    board.flush();
+    written_before_epoch = board.blocks_written;
+    epoch_beats = 0;
+    wait_core(8);
+    checks_on = 1'b1;
+
+    // the core works after the shift
+    configure(32'h0250_0000, 1'b1);
+    start_writer(70);
+    for (int block = 0; block < 4; block++) begin
+      send(random_block(64, 128));
+    end
+    wait_quiescent();
+    check_status();
+    feedthrough_by_test = 1'b0;
+  endtask
+
+  // A core reset must reach the prefix-sum walker's counters while the unit
+  // is idle and their clock gate is closed. Traffic always leaves them at 0,
+  // so a shift moves them first, by a cycle count that is no multiple of the
+  // eight groups of a keep word.
+  task automatic test_walker_reset();
+    configure(32'h0088_0000, 1'b1);
+    start_writer(100);
+    set_stalls(0);
+    for (int block = 0; block < 6; block++) begin
+      send(random_block(64, 128));
+    end
+    wait_quiescent();
+    check_status();
+
+    // shift, then reset with the walker idle
+    shift_idle(13);
+    wait_core(40);
+    reset_after_shift(6);
+
+    // blocks of one to eight groups, some on every tile
+    configure(32'h0099_0000, 1'b1);
+    start_writer(100);
+    send(random_block(8, 16));
+    send(group_bound_block());
+    for (int block = 0; block < 6; block++) begin
+      send(random_block(64, 128));
+    end
+    send(lane_bound_block());
+    wait_quiescent();
+    check_status();
+  endtask
+
+  // Triangles on rows 1 and 3 alone fall on lanes 4 to 7 in both passes, so
+  // only the second index bus carries beats. The boxes span one to four
+  // tiles of a row, so that the lanes fill beats together or apart.
+  function automatic pbc_stimulus column_one_block(int vertex_count, int triangle_count);
+    pbc_stimulus block;
+    block = new();
+    add_vertices(block, vertex_count);
+    for (int triangle = 0; triangle < triangle_count; triangle++) begin
+      int row;
+      int first;
+      int last;
+      row = (triangle % 2 == 0) ? 1 : 3;
+      first = $urandom_range(3);
+      last = ($urandom_range(1) == 0) ? 3 : $urandom_range(3, first);
+      if (triangle % 3 == 0) begin
+        first = 0;
+      end
+      block.triangles.push_back(make_triangle($urandom_range(vertex_count - 1), $urandom_range(vertex_count - 1),
+                                              $urandom_range(vertex_count - 1), first, row, last, row));
+    end
+    return block;
+  endfunction
+
+  // the second index bus alone, and so the arbiter's third request twice in a row
+  task automatic test_one_column();
+    configure(32'h0310_0000, 1'b1);
+    start_writer(100);
+    set_stalls(0);
+    for (int block = 0; block < 8; block++) begin
+      send(column_one_block($urandom_range(8, 1), $urandom_range(128, 28)));
+    end
+    wait_quiescent();
+    check_status();
+  endtask
+
+  // random traffic with the writer ready in one cycle of ten and the input
+  // stalled in three of ten, on a seed of its own
+  task automatic test_slow_writer();
+    int slow_seed;
+    slow_seed = 101;
+    void'($value$plusargs("slow_seed=%d", slow_seed));
+    void'($urandom(slow_seed));
+    stall_percent = 30;
+    ready_percent = 10;
+    note($sformatf("slow writer, seed %0d", slow_seed));
+    test_random(40, 64, 128);
+  endtask
+
+  task automatic run_test(input string name);
+    note($sformatf("test %s", name));
+    case (name)
       "workload": test_workload();
       "saturate": test_saturate();
       "random": test_random(40, 64, 128);
@@ -1301,8 +1602,48 @@ module nampa_pbc_tb;
       "restart": test_restart();
       "shapes": test_shapes();
       "frames": test_frames();
-      default: fail($sformatf("unknown test %s", test_name));
+      "feedthrough": test_feedthrough();
+      "walker_reset": test_walker_reset();
+      "slow_writer": test_slow_writer();
+      "one_column": test_one_column();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // The feedthroughs must have moved every bit both ways in the run.
+  function automatic void check_feedthroughs_moved();
+    note($sformatf("feedthrough: %0d checks, %0d output changes", feedthrough_check.checks, feedthrough_check.changes));
+    if (feedthrough_check.rose !== 16'hFFFF || feedthrough_check.fell !== 16'hFFFF) begin
+      fail($sformatf("feedthrough: outputs rose 0x%04h and fell 0x%04h in the run, not every bit both ways",
+                     feedthrough_check.rose, feedthrough_check.fell));
+    end
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("ready=%d", ready_percent));
+    void'($urandom(seed));
+    note($sformatf("test %s, seed %0d, core_clk %0d ps, hclk %0d ps", test_name, seed, core_low_ps + core_high_ps,
+                   2 * HCLK_HALF_PS));
+    power_up();
+
+    // Several tests run one after another, named with commas between them.
+    begin
+      int start;
+      start = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == ",") begin
+          if (start > 0) begin
+            test_start_cycle = core_cycle;
+          end
+          run_test(test_name.substr(start, index - 1));
+          start = index + 1;
+        end
+      end
+    end
+    check_feedthroughs_moved();
     note($sformatf("%0d beats checked in %0d core cycles", board.matched, core_cycle));
     completed = 1'b1;
     if (failures == 0) begin

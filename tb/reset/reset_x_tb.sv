@@ -38,6 +38,10 @@ module reset_x_tb;
   logic         scan_en;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
+  logic [7:0]   mon_ctrl_in;
+  logic [7:0]   mon_ctrl_out;
+  logic [7:0]   mon_status_in;
+  logic [7:0]   mon_status_out;
 
   nampa_pbc dut (
     .core_clk  (core_clk),
@@ -68,7 +72,11 @@ module reset_x_tb;
     .hresp     (hresp),
     .scan_en   (scan_en),
     .scan_in   (scan_in),
-    .scan_out  (scan_out)
+    .scan_out  (scan_out),
+    .mon_ctrl_in    (mon_ctrl_in),
+    .mon_ctrl_out   (mon_ctrl_out),
+    .mon_status_in  (mon_status_in),
+    .mon_status_out (mon_status_out)
   );
 
   // clocks, with no fixed phase between them
@@ -142,6 +150,35 @@ module reset_x_tb;
           $display("reset x: %0t bus outputs unknown: hreadyout %b hresp %b", $realtime, hreadyout, hresp);
         end
       end
+    end
+  end
+
+  // Compare the feedthroughs 1 ps after any change, unknown values included
+  int feedthrough_steps;
+  int feedthrough_mismatches;
+  bit feedthrough_running;
+
+  always @(mon_ctrl_in or mon_ctrl_out or mon_status_in or mon_status_out) begin
+    #0.001;
+    if ({mon_ctrl_out, mon_status_out} !== {mon_ctrl_in, mon_status_in}) begin
+      feedthrough_mismatches++;
+      if (feedthrough_mismatches <= 10) begin
+        $display("reset x: %0t feedthrough mismatch: mon_ctrl_out %b for %b, mon_status_out %b for %b",
+                 $realtime, mon_ctrl_out, mon_ctrl_in, mon_status_out, mon_status_in);
+      end
+    end
+  end
+
+  // Walk a one and then a zero through the 16 inputs, 7.3 ns apart, from the
+  // first reset to the end, so that steps fall in and around every reset
+  initial begin
+    int place;
+    wait (feedthrough_running);
+    forever begin
+      place = feedthrough_steps % 32;
+      {mon_ctrl_in, mon_status_in} = place < 16 ? 16'h0001 << place : ~(16'h0001 << (place - 16));
+      feedthrough_steps++;
+      #7.3;
     end
   end
 
@@ -287,6 +324,10 @@ module reset_x_tb;
     // Start with every input unknown
     {vin_valid, vin_last, tin_valid, tin_last, hsel, hwrite, scan_en} = 'x;
     {vin_data, tin_data, haddr, htrans, hsize, hwdata, scan_in} = 'x;
+    {mon_ctrl_in, mon_status_in} = 'x;
+    feedthrough_steps = 0;
+    feedthrough_mismatches = 0;
+    feedthrough_running = 0;
     core_rst_n = 1'bx;
     hresetn = 1'bx;
     core_checked = 0;
@@ -315,6 +356,7 @@ module reset_x_tb;
     {vin_valid, tin_valid, hsel, scan_en} = '0;
     htrans = 2'b00;
     scan_in = '0;
+    feedthrough_running = 1;
     @(negedge hclk);
     hresetn = 0;
     repeat (6) begin
@@ -381,7 +423,12 @@ module reset_x_tb;
     end
 
     $display("reset x: %0d core_clk and %0d hclk samples, %0d unknown, %0d stalled streams", core_samples, bus_samples, unknown_count, stalls);
-    if (unknown_count == 0 && stalls == 0 && !failed && core_checked && bus_checked) begin
+    $display("reset x: %0d feedthrough steps, %0d mismatches", feedthrough_steps, feedthrough_mismatches);
+    if (feedthrough_steps < 32) begin
+      $display("reset x: the feedthroughs did not walk both ways");
+      failed = 1;
+    end
+    if (unknown_count == 0 && stalls == 0 && !failed && feedthrough_mismatches == 0 && core_checked && bus_checked) begin
       $display("RESET X PASS");
       $finish;
     end

@@ -22,6 +22,10 @@ module scan_shift_tb;
   logic         pb_valid;
   logic [31:5]  pb_addr;
   logic [255:0] pb_data;
+  logic [7:0]   mon_ctrl_in;
+  logic [7:0]   mon_ctrl_out;
+  logic [7:0]   mon_status_in;
+  logic [7:0]   mon_status_out;
 
   // Functional inputs are held low, resets included, because in shift mode
   // every flop takes its scan input and the state they would give is not used.
@@ -54,7 +58,11 @@ module scan_shift_tb;
     .hresp     (hresp),
     .scan_en   (scan_en),
     .scan_in   (scan_in),
-    .scan_out  (scan_out)
+    .scan_out  (scan_out),
+    .mon_ctrl_in    (mon_ctrl_in),
+    .mon_ctrl_out   (mon_ctrl_out),
+    .mon_status_in  (mon_status_in),
+    .mon_status_out (mon_status_out)
   );
 
   // lone scan flop for the model check
@@ -173,6 +181,34 @@ module scan_shift_tb;
     $display("scan shift: scan flop model %s", failures == 0 ? "pass" : "FAIL");
   endtask
 
+  // Walk a one and then a zero through the monitor feedthroughs, 3.7 ns apart,
+  // and compare each output with its input 1 ps after any change
+  int feedthrough_steps;
+  int feedthrough_mismatches;
+
+  always @(mon_ctrl_in or mon_ctrl_out or mon_status_in or mon_status_out) begin
+    #0.001;
+    if ({mon_ctrl_out, mon_status_out} !== {mon_ctrl_in, mon_status_in}) begin
+      feedthrough_mismatches++;
+      if (feedthrough_mismatches <= 10) begin
+        $display("scan shift: %0t feedthrough mismatch: mon_ctrl_out %b for %b, mon_status_out %b for %b",
+                 $realtime, mon_ctrl_out, mon_ctrl_in, mon_status_out, mon_status_in);
+      end
+    end
+  end
+
+  initial begin
+    int place;
+    feedthrough_steps = 0;
+    feedthrough_mismatches = 0;
+    forever begin
+      place = feedthrough_steps % 32;
+      {mon_ctrl_in, mon_status_in} = place < 16 ? 16'h0001 << place : ~(16'h0001 << (place - 16));
+      feedthrough_steps++;
+      #3.7;
+    end
+  end
+
   // clocks at the shift frequency
   initial begin
     core_clk = 0;
@@ -264,6 +300,11 @@ module scan_shift_tb;
                  chain, chain_clock[chain], chain_length[chain], polarity ? "inverting" : "true", marker_edges,
                  marker_polarity ? "inverted" : "true", mismatches, checked, first_bad);
       end
+    end
+
+    $display("scan shift: %0d feedthrough steps, %0d mismatches", feedthrough_steps, feedthrough_mismatches);
+    if (feedthrough_mismatches != 0 || feedthrough_steps < 32) begin
+      failures++;
     end
 
     if (failures == 0) begin
