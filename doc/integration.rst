@@ -215,13 +215,214 @@ A square of 63.56 x 63.72 um, from (74.088, 73.980) to (137.646, 137.700) um
 from the block's lower-left corner, is reserved for the GPU's process and
 thermal monitor. Inside it the block has no cell, macro, row or M1 to M4
 shape, power included, so the monitor may use M1 to M4 there. The block's own
-wires cross it on M5 to M7, and its straps on M5 and above. No top-level wire may
-enter it below M5.
+wires cross it on M5 to M7, and its straps on M5 and above. No top-level wire
+may enter it below M5 except the monitor's own.
 
-The monitor's signal and supply connections are not planned. The keep-out lies
-inside the block, and the block has no reserved tracks or pins through which
-the monitor's wires could reach the top level, so these connections are an open
-item of the floorplan.
+Monitor
+=======
+
+The block carries the monitor's 16 signals between the keep-out and the top
+level and gives it supply from its own grid. Each feedthrough is buffers
+alone: ``mon_ctrl_out[i]`` follows ``mon_ctrl_in[i]`` and ``mon_status_out[i]``
+follows ``mon_status_in[i]`` at all times, in every mode and through both
+resets (Interface specification, section Monitor feedthroughs). Locations
+below are in um from the block's lower-left corner, and each pin is one
+rectangle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 10 54
+
+   * - Pin
+     - Direction
+     - Layer
+     - Rectangle
+   * - ``mon_ctrl_in[0]``
+     - input
+     - M7
+     - 57.088, 0.000 to 57.120, 0.070
+   * - ``mon_ctrl_in[1]``
+     - input
+     - M7
+     - 57.344, 0.000 to 57.376, 0.070
+   * - ``mon_ctrl_in[2]``
+     - input
+     - M7
+     - 57.600, 0.000 to 57.632, 0.070
+   * - ``mon_ctrl_in[3]``
+     - input
+     - M7
+     - 57.856, 0.000 to 57.888, 0.070
+   * - ``mon_ctrl_in[4]``
+     - input
+     - M7
+     - 58.112, 0.000 to 58.144, 0.070
+   * - ``mon_ctrl_in[5]``
+     - input
+     - M7
+     - 58.368, 0.000 to 58.400, 0.070
+   * - ``mon_ctrl_in[6]``
+     - input
+     - M7
+     - 58.624, 0.000 to 58.656, 0.070
+   * - ``mon_ctrl_in[7]``
+     - input
+     - M7
+     - 58.880, 0.000 to 58.912, 0.070
+   * - ``mon_ctrl_out[0]``
+     - output
+     - M3
+     - 75.996, 73.710 to 76.014, 73.980
+   * - ``mon_ctrl_out[1]``
+     - output
+     - M3
+     - 76.572, 73.710 to 76.590, 73.980
+   * - ``mon_ctrl_out[2]``
+     - output
+     - M3
+     - 77.148, 73.710 to 77.166, 73.980
+   * - ``mon_ctrl_out[3]``
+     - output
+     - M3
+     - 77.724, 73.710 to 77.742, 73.980
+   * - ``mon_ctrl_out[4]``
+     - output
+     - M3
+     - 78.300, 73.710 to 78.318, 73.980
+   * - ``mon_ctrl_out[5]``
+     - output
+     - M3
+     - 78.876, 73.710 to 78.894, 73.980
+   * - ``mon_ctrl_out[6]``
+     - output
+     - M3
+     - 79.452, 73.710 to 79.470, 73.980
+   * - ``mon_ctrl_out[7]``
+     - output
+     - M3
+     - 80.028, 73.710 to 80.046, 73.980
+   * - ``mon_status_in[0]``
+     - input
+     - M3
+     - 80.604, 73.710 to 80.622, 73.980
+   * - ``mon_status_in[1]``
+     - input
+     - M3
+     - 81.180, 73.710 to 81.198, 73.980
+   * - ``mon_status_in[2]``
+     - input
+     - M3
+     - 81.756, 73.710 to 81.774, 73.980
+   * - ``mon_status_in[3]``
+     - input
+     - M3
+     - 82.332, 73.710 to 82.350, 73.980
+   * - ``mon_status_in[4]``
+     - input
+     - M3
+     - 82.908, 73.710 to 82.926, 73.980
+   * - ``mon_status_in[5]``
+     - input
+     - M3
+     - 83.484, 73.710 to 83.502, 73.980
+   * - ``mon_status_in[6]``
+     - input
+     - M3
+     - 84.060, 73.710 to 84.078, 73.980
+   * - ``mon_status_in[7]``
+     - input
+     - M3
+     - 84.636, 73.710 to 84.654, 73.980
+   * - ``mon_status_out[0]``
+     - output
+     - M7
+     - 59.136, 0.000 to 59.168, 0.070
+   * - ``mon_status_out[1]``
+     - output
+     - M7
+     - 59.392, 0.000 to 59.424, 0.070
+   * - ``mon_status_out[2]``
+     - output
+     - M7
+     - 59.648, 0.000 to 59.680, 0.070
+   * - ``mon_status_out[3]``
+     - output
+     - M7
+     - 59.904, 0.000 to 59.936, 0.070
+   * - ``mon_status_out[4]``
+     - output
+     - M7
+     - 60.160, 0.000 to 60.192, 0.070
+   * - ``mon_status_out[5]``
+     - output
+     - M7
+     - 60.416, 0.000 to 60.448, 0.070
+   * - ``mon_status_out[6]``
+     - output
+     - M7
+     - 60.672, 0.000 to 60.704, 0.070
+   * - ``mon_status_out[7]``
+     - output
+     - M7
+     - 60.928, 0.000 to 60.960, 0.070
+
+The south pins lie among the AHB-Lite pins, so wire them with the fabric. The
+keep-out pins are M3 stubs that end on the keep-out's south edge, on M3 tracks
+16 apart. Bring each of the monitor's wires onto its stub end on, on M3 at the
+stub's x, so that it overlaps the stub's end. The abstract leaves a notch in
+its M3 obstruction around each stub's end for that.
+
+Supply
+------
+
+The monitor takes ``VDD`` and ``VSS`` from the block's M5 straps that cross the
+keep-out, which the abstract shows as supply pin shapes on M5: 12 ``VSS``
+straps at x = 75.840 + 5.4 k um and 12 ``VDD`` straps at
+x = 76.032 + 5.4 k um (k = 0 to 11), each 0.12 um wide and running the whole
+height of the keep-out. Run the monitor's M4 supply rails under them and drop
+V4 vias from those rails onto the straps. The vias are your shapes, since the
+monitor's own layout ends at M4, and their M5 enclosure must stay inside the
+strap. The monitor may draw 1 mW.
+
+Placing the monitor
+-------------------
+
+The abstract ``nampa_pbc.lef`` leaves M1 to M4 and the implant layers open
+over exactly the keep-out, so a monitor of up to 58.32 x 58.32 um, centered
+in the keep-out with about 2.6 um all round for its wires to reach the stubs,
+fits. M5 stays open along the supply straps, and M5 to M9 are obstructed
+elsewhere. The kit's technology LEF defines no overlap layer, so the abstract
+cannot give the block's outline less the keep-out. Place the monitor as a
+fixed instance inside the block's rectangle: OpenROAD's database and routers
+accept the overlap and obey only the obstructions, but a top-level overlap
+check between hard macros will flag it, and you must waive that one case.
+This stays open.
+
+Route the monitor's signals on M2 to M4 inside the keep-out and join its
+supply with your power connection step, not the signal router: OpenROAD's
+global router skips a net whose two pins overlap in plan view, as the
+monitor's M4 rails and the block's straps do. Keep the vias clear of the strap
+ends at the keep-out's north and south edges, where the M5 obstruction
+resumes. ``make abstract-check`` builds this top level in a plain OpenROAD
+session with a 58.32 x 58.32 um monitor abstract (``tests/cases/monitor.lef``):
+it routes the 16 signals (63 um of wire, no violation), drops 20 V4 vias for
+each supply, traces every net and finds no open, no wire across a block
+obstruction and no monitor shape below M5 outside the keep-out. It failed on
+release 1.1's abstract, which has no monitor pins and closes the keep-out, and
+fails on the tool's own abstract, whose obstructions cover the stubs.
+
+Timing
+------
+
+Each feedthrough is bounded to 500 ps at every corner, with no hold promise.
+The bound is in the self-contained SDC of both modes and the Liberty views
+carry each feedthrough's arc. With one synchronizer per bit, a word that
+changes can be read as a mix of old and new bits for one fabric cycle,
+whatever the skew, so qualify what you read: by two equal successive samples,
+a qualifier bit that the monitor changes last, or a Gray-coded word. The
+block's 500 ps is a fifth of the fabric period, and the monitor's output skew
+and your wires share the rest. The block assumes a ``BUFx2_ASAP7_75t_L``
+driving each input and 4 fF on each output, as for its other ports.
 
 Scan
 ====

@@ -305,6 +305,12 @@ Release 1.0's read registers took the broadcast's issue fields in idle
 cycles too, and release 1.1 loads them only when a read is issued. The
 arbiter's line was not traced, and no run checked either cause.
 
+Correction, from release 1.2's work (``12_monitor.rst``): the arbiter's line
+was not reached in release 1.0 either. Today's sign-off on a clean export of
+release 1.0 (commit 9ea66c2, ``--only bench,coverage``) gave 99.841 % of
+lines and 99.797 % of branches with exactly that branch uncovered, so release
+1.1 lost only the lane's ``else`` and the empty-block record.
+
 ``eco11`` (``--record``), on the ECO's database of run P, ended::
 
    SIGNOFF OPEN nampa_pbc_eco (not signed off): 28 passed; open: mutants
