@@ -1,19 +1,19 @@
 name,figure,value
 nampa_pbc,bench_block_interval_cycles,256
 nampa_pbc,bench_out_idle_cycles,0
-nampa_pbc,cell_area_um2,15074.8
+nampa_pbc,cell_area_um2,14950.2
 nampa_pbc,core_area_um2,67052.6
 nampa_pbc,die_area_um2,67232.5
-nampa_pbc,excepted_endpoints,680
-nampa_pbc,exceptions,14
-nampa_pbc,hold_slack_ns,0.008659
-nampa_pbc,max_delays_ns,0.937
+nampa_pbc,excepted_endpoints,744
+nampa_pbc,exceptions,20
+nampa_pbc,hold_slack_ns,0.009289
+nampa_pbc,max_delays_ns,1.437
 nampa_pbc,period_ns,0.937
-nampa_pbc,power_mw,213.781
-nampa_pbc,setup_slack_ns,0.095266
-nampa_pbc,synth_cells,77315
-nampa_pbc,timed_endpoints,108310
-nampa_pbc,wire_length_um,1.02629e+06
+nampa_pbc,power_mw,213.963
+nampa_pbc,setup_slack_ns,0.079132
+nampa_pbc,synth_cells,77569
+nampa_pbc,timed_endpoints,108342
+nampa_pbc,wire_length_um,1.04843e+06
 nampa_pbc_eco,bench_block_interval_cycles,256
 nampa_pbc_eco,bench_out_idle_cycles,0
 nampa_pbc_eco,cell_area_um2,15407.6
