@@ -283,3 +283,98 @@ mutant draw is release 1.1's: 25 of 30 in all modules, with survivors 14, 20,
 23, 26 (drawn in lane 0, where it changes no output under the full-buffer
 rule) and 29, and 19 of 20 in control logic, where 106 is now caught and 105
 survives. No new survivor appeared.
+
+Sign-off
+--------
+
+``full12`` (``--record``, commit 10273e4, run Q's database) ended::
+
+   SIGNOFF OPEN nampa_pbc (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote 15 figures to ``runs/signoff.csv``. The mutant check was the only
+open one, with release 1.1's draw and survivors in all modules (25 of 30) and
+19 of 20 in control logic. The gate-level check passed all 24 items, with the
+slow-writer runs the longest on the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full11 (1.1)
+     - full12 (1.2)
+   * - Synthesized cells, placed cells
+     - 77,315, 92,709
+     - 77,569, 91,857
+   * - Cell area, utilization (sign-off's count)
+     - 15,074.8 um2, 50.8 %
+     - 14,950.2 um2, 50.6 %
+   * - Setup, func, SS / TT / FF
+     - 95.3 / 195.8 / 249.8 ps
+     - 79.1 / 180.3 / 234.1 ps
+   * - Hold, func, SS / TT / FF
+     - 12.9 / 15.8 / 8.7 ps
+     - 18.7 / 14.6 / 9.3 ps
+   * - Setup, shift, SS / FF
+     - 780.6 / 860.6 ps
+     - 347.2 / 418.2 ps
+   * - Feedthroughs, slowest at SS / FF (bound 500 ps)
+     - (none)
+     - 152.8 / 81.8 ps
+   * - Static drop, VDD / VSS
+     - 1.69 % / 1.69 %
+     - 1.69 % / 1.69 %
+   * - Power at the workload
+     - 213.8 mW
+     - 214.0 mW
+   * - Wire length
+     - 1,026,290 um
+     - 1,048,431 um
+   * - Lines, branches covered
+     - 99.5 %, 99.3 %
+     - 99.7 %, 99.8 %
+   * - Mutants, all modules / control
+     - 25 of 30 / 18 of 20
+     - 25 of 30 / 19 of 20
+
+The shift mode's setup slack is now the feedthroughs' own, since they keep
+their bound in shift. The 16 extra synthesized cells are the feedthroughs'
+buffers. The wire grew by 22,141 um (2.2 %), far more than the
+feedthroughs' 1,528 um, so most of it comes from the placer's new start on the
+renumbered netlist. Setup at SS is 16 ps below run P's and still met; its
+worst path was not compared with run P's.
+
+``eco12`` (``--record``, commit 10273e4, the ECO on run Q) ended::
+
+   SIGNOFF OPEN nampa_pbc_eco (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco11 (1.1)
+     - eco12 (1.2)
+   * - Placed cells, cell area, utilization
+     - 96,435, 15,407.6 um2, 51.3 %
+     - 95,484, 15,291.1 um2, 51.1 %
+   * - Setup, func, SS / TT / FF
+     - 55.6 / 189.0 / 245.1 ps
+     - 69.8 / 175.2 / 230.0 ps
+   * - Hold, func, SS / TT / FF
+     - 7.0 / 16.6 / 5.3 ps
+     - 12.8 / 14.0 / 7.1 ps
+   * - Feedthroughs, slowest at SS / FF (bound 500 ps)
+     - (none)
+     - 160.9 / 85.9 ps
+   * - Static drop, VDD / VSS
+     - 1.69 % / 1.69 %
+     - 1.69 % / 1.69 %
+   * - Power at the workload
+     - 214.4 mW
+     - 214.6 mW
+   * - Instances added, removed, resized, moved
+     - 7,452, 3,726, 35,072, 1,536
+     - 7,251, 3,624, 35,423, 1,686
+
+The ECO's frozen check passed, so ports, pins with the 32 new ones, pin
+order, outline and the layers from V7 up are as in run Q. Hold inside the
+block after the ECO is 7.1 ps at FF, 1.8 ps more than release 1.1's.

@@ -16,16 +16,16 @@ nampa_pbc,timed_endpoints,108342
 nampa_pbc,wire_length_um,1.04843e+06
 nampa_pbc_eco,bench_block_interval_cycles,256
 nampa_pbc_eco,bench_out_idle_cycles,0
-nampa_pbc_eco,cell_area_um2,15407.6
+nampa_pbc_eco,cell_area_um2,15291.1
 nampa_pbc_eco,core_area_um2,67052.6
 nampa_pbc_eco,die_area_um2,67232.5
-nampa_pbc_eco,excepted_endpoints,680
-nampa_pbc_eco,exceptions,14
-nampa_pbc_eco,hold_slack_ns,0.005264
-nampa_pbc_eco,max_delays_ns,0.937
+nampa_pbc_eco,excepted_endpoints,744
+nampa_pbc_eco,exceptions,20
+nampa_pbc_eco,hold_slack_ns,0.007127
+nampa_pbc_eco,max_delays_ns,1.437
 nampa_pbc_eco,period_ns,0.937
-nampa_pbc_eco,power_mw,214.422
-nampa_pbc_eco,setup_slack_ns,0.05556
-nampa_pbc_eco,synth_cells,77315
-nampa_pbc_eco,timed_endpoints,108310
-nampa_pbc_eco,wire_length_um,1.03138e+06
+nampa_pbc_eco,power_mw,214.63
+nampa_pbc_eco,setup_slack_ns,0.069829
+nampa_pbc_eco,synth_cells,77569
+nampa_pbc_eco,timed_endpoints,108342
+nampa_pbc_eco,wire_length_um,1.0527e+06
