@@ -7,9 +7,8 @@ pipe abuts its west edge, and the parameter-buffer writer sits across the
 tiling unit from its east edge. The block is a 317.614 x 211.680 um rectangle
 (67,232.5 um2), fixed since RTL freeze. The views that you receive come from
 the kit-update ECO of the frozen layout (section Kit update), and they are
-built as section Views describes. The figures below are those of release 1.1
-(commit d7a16e3), whose views a clean rebuild gave again byte for byte but
-for dates and run names.
+built as section Views describes. The figures below are those of release 1.2, from
+its sign-off runs ``full12`` and ``eco12`` (``runs/12_monitor.rst``).
 
 Ports and budgets
 =================
@@ -74,14 +73,14 @@ Clocks
 clock, at 400 MHz. The two clocks are asynchronous, and every crossing between
 them is inside the block, so you need no phase relation between them. In the
 ``shift`` mode both run at 100 MHz from their own ports. The block's own trees
-give ``core_clk`` an insertion delay of about 377 ps at SS and 224 ps at FF,
-and ``hclk`` about 109 ps at SS (sign-off of release 1.1's frozen layout,
-full11). The ECO's ``core_clk`` latency is 383 ps at SS and 228 ps at FF, and
-``hclk``'s 110 ps at SS (eco11; every corner in ``runs/10_gating.rst``). The Liberty views carry
+give ``core_clk`` a mean arrival at the registers of about 369 ps at SS and
+221 ps at FF, and ``hclk`` about 111 ps at SS (sign-off of release 1.2's
+frozen layout, full12). After the ECO ``core_clk`` arrives at 376 ps at SS and
+225 ps at FF, and ``hclk`` at 112 ps at SS (eco12). The Liberty views carry
 these as the clock's latency to the port registers.
 
-Inside the block the worst hold slack after the ECO is 5.3 ps at FF and
-7.0 ps at SS (eco11). The Liberty views carry only the ports' arcs, so a flat
+Inside the block the worst hold slack after the ECO is 7.1 ps at FF and
+12.8 ps at SS (eco12). The Liberty views carry only the ports' arcs, so a flat
 timing run of the top level, which reads the block's netlist and SPEF with the
 top's own clock arrival and on-chip variation, judges those internal paths
 again and can find less margin than the block's own sign-off. The sign-off
@@ -153,7 +152,7 @@ The block holds 19 SRAM macros of the PDK. They come as abstracts with a
 typical timing view only, and no layout. The GDS carries them as empty cells,
 and every timing and power figure that rests on them is an estimate. Sign-off
 adds the fixed power below to each macro's Liberty power (195.1 mW for the 19
-macros in all, run eco), and the hand-off's ``macro_power.csv`` gives both
+macros in all, run eco12), and the hand-off's ``macro_power.csv`` gives both
 parts for each instance.
 
 .. list-table::
@@ -196,11 +195,11 @@ measured figures in ``block_power.txt``.
    :header-rows: 1
 
    * - Figure
-     - Frozen layout (full11)
-     - ECO layout (eco11)
+     - Frozen layout (full12)
+     - ECO layout (eco12)
    * - Power at the workload
-     - 213.8 mW
-     - 214.4 mW
+     - 214.0 mW
+     - 214.6 mW
    * - Static drop, VDD
      - 1.69 % (11.9 mV)
      - 1.69 %
@@ -444,8 +443,8 @@ Kit update
 The late kit update bans every xp33-drive cell at every Vt, and the AOI333 and
 OAI333 cells, and raises wire capacitance by 12 % on M1 to M3 and 8 % on M4 to
 M7. The views come from an ECO on the frozen routed database that replaced
-each of the 38,788 banned instances of release 1.1's frozen layout. Of
-these, 35,062 took the same function at an allowed drive in place, and 3,726
+each of the 38,229 banned instances of release 1.2's frozen layout. Of
+these, 34,605 took the same function at an allowed drive in place, and 3,624
 of functions that exist only at the xp33 drive became small groups of allowed
 cells. The outline, pins, macros,
 keep-out and power grid are as frozen. ``changed_instances.tsv`` lists every
@@ -472,8 +471,11 @@ written with several corners loaded can carry the slow corner's delays.
    * - ``nampa_pbc.gds``
      - the block's layout, with the memories as empty cells
    * - ``nampa_pbc.lef``
-     - the abstract, with the outline, signal pins on M4 and M7, supply pins
-       on M8 and M9, and obstructions
+     - the abstract, written by ``flow/abstract.py`` from the layout tool's:
+       the outline, signal pins on M4 and M7 at the edges and the monitor's
+       M3 stubs at the keep-out, supply pins on M8 and M9 and on M5 over the
+       keep-out, and obstructions that leave M1 to M4 and the implant layers
+       open over the keep-out and M5 open over its supply shapes
    * - ``nampa_pbc_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing of the block's ports at SS (0.63 V, 100 C), TT and FF
    * - ``nampa_pbc.v``
@@ -482,9 +484,10 @@ written with several corners loaded can carry the slow corner's delays.
      - parasitics of the routed block, sign-off's own extraction with the
        updated rules. The kit's rules hold one corner, so the three files
        are the same extraction.
-   * - ``func.sdc``, ``shift.sdc``
-     - the constraints of each mode as sign-off times them, in plain SDC
-       (section Constraints)
+   * - ``func_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``, and ``shift_ss.sdc`` to
+       ``shift_ff.sdc``
+     - the constraints of each mode at each corner as sign-off times them, in
+       plain SDC (section Constraints)
    * - ``macro_power.csv``
      - each macro instance with the power that sign-off gives it
    * - ``block_power.txt``
@@ -500,41 +503,39 @@ ECO signed off, ``make handoff``.
 Constraints
 ===========
 
-``func.sdc`` and ``shift.sdc`` are written from the ECO's database, sign-off's
-extraction and the block's own constraints. Each holds the clocks,
-uncertainties, derates, drivers, loads, case analysis, exceptions and port
-budgets of its mode, in ps and fF, with the clocks propagated. ``func.sdc``
-holds ``scan_en`` at 0, as sign-off does. The files source nothing and use no
-variable, so you can read them in any timing session with the block's netlist
-and SPEF.
+The constraint files are written from the ECO's database, sign-off's
+extraction and the block's own constraints, one for each mode and corner
+(``func_ss.sdc`` for the ``func`` mode at SS, and so on). Each holds the
+clocks, uncertainties, derates, drivers, loads, case analysis, exceptions, the
+monitor's bounds and the port budgets of its mode, in ps and fF, with the
+clocks propagated. The ``func`` files hold ``scan_en`` at 0, as sign-off
+does. The files source nothing and use no variable, so you can read them in
+any timing session with the block's netlist and SPEF.
 
 Sign-off counts each port budget from the clock at one register, which it
 chooses in each corner's session as the one nearest that corner's mean
-arrival. One file serves every corner, so its budgets count instead from the
-register nearest the mean at SS, TT and FF together. Its arrival is within
-0.3 ps of sign-off's choice at each corner.
+arrival, and each file names the same register as sign-off at its corner.
+Release 1.1 wrote one file for every corner, counting from the register
+nearest the mean at SS, TT and FF together. On release 1.2's ECO that
+register stood about 1 ps from the mean at FF, and hold at an AHB input read
+6.091 ps against sign-off's 7.127 ps, which failed the check below, so the
+files are now written one corner at a time.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Reference pin
-     - Mean arrival, SS / TT / FF
+     - Mean arrival at the registers, SS / TT / FF
    * - ``core_clk``
-     - ``gen_lane[5].u_lane.entry_data[509]$_DFFE_PP_/CLK``
-     - 383.1 / 283.8 / 227.5 ps
+     - 375.4 / 279.4 / 225.0 ps
    * - ``hclk``
-     - ``u_cdc.config_base_held[8]$_DFF_P_/CLK``
-     - 110.4 / 81.3 / 64.7 ps
+     - 111.6 / 81.8 / 64.8 ps
 
-``make handoff`` times both files at SS and FF in an OpenSTA session that reads
+``make handoff`` times the files of SS and FF in an OpenSTA session that reads
 only the netlist, the hand-off SPEF, the Liberty of the kit's cells and of the
 macros at that corner, and the file. It fails unless every worst slack is
 within 1 ps of sign-off's. The figures below are against sign-off's run
-``eco11`` of release 1.1's ECO. Only the setup at FF differs, by 0.016 ps, the
-step between the shared reference register and sign-off's choice at that
-corner. On release 1.0's ECO (run ``eco_slack``) the check gave the same
-result, within 0.49 ps.
+``eco12`` of release 1.2's ECO. Only the setup at FF differs, by 0.037 ps.
 
 .. list-table::
    :header-rows: 1
@@ -545,25 +546,25 @@ result, within 0.49 ps.
      - Hold, sign-off
      - Hold, OpenSTA
    * - ``func`` at SS
-     - 55.560 ps
-     - 55.560 ps
-     - 6.989 ps
-     - 6.989 ps
+     - 69.829 ps
+     - 69.829 ps
+     - 12.772 ps
+     - 12.772 ps
    * - ``func`` at FF
-     - 245.131 ps
-     - 245.115 ps
-     - 5.264 ps
-     - 5.264 ps
+     - 230.015 ps
+     - 230.052 ps
+     - 7.127 ps
+     - 7.127 ps
    * - ``shift`` at SS
-     - 772.306 ps
-     - 772.306 ps
-     - 6.989 ps
-     - 6.989 ps
+     - 339.149 ps
+     - 339.149 ps
+     - 12.772 ps
+     - 12.772 ps
    * - ``shift`` at FF
-     - 856.936 ps
-     - 856.936 ps
-     - 5.264 ps
-     - 5.264 ps
+     - 414.131 ps
+     - 414.131 ps
+     - 7.127 ps
+     - 7.127 ps
 
 Two inputs must be as sign-off reads them. The SPEF is sign-off's own
 extraction, because the ECO's report extraction reads the same rules but

@@ -215,16 +215,18 @@ HANDOFF_CHECK_DIR := $(BUILD_DIR)/handoff_check
 HANDOFF_LIMIT_PS := 1
 STA ?= sta
 
-# Write the constraints of each mode: output folder, log folder
+# Write the constraints of each mode at each corner: output folder, log folder
 define handoff_sdc
-	@for mode in $(HANDOFF_MODES); do \
-	  echo "== hand-off constraints of the $$mode mode"; \
-	  HANDOFF_DB=$(abspath $(KIT_DIR))/final/nampa_pbc.odb HANDOFF_SPEF=$(abspath $(HANDOFF_PARASITICS))/SS.spef \
-	    HANDOFF_MODE=$$mode HANDOFF_CONSTRAINTS=constraints/$$mode.sdc HANDOFF_OUT=$(abspath $(1))/$$mode.sdc \
-	    $(PNR_RUN) flow/handoff_sdc.tcl > $(2)/handoff_sdc_$$mode.log 2>&1 \
-	    || { tail -n 20 $(2)/handoff_sdc_$$mode.log; exit 1; }; \
-	  grep "^$$mode: " $(2)/handoff_sdc_$$mode.log; \
-	done
+	@for mode in $(HANDOFF_MODES); do for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%%:*}; suffix=$${pair##*:}; \
+	  echo "== hand-off constraints of the $$mode mode at the $$corner corner"; \
+	  HANDOFF_DB=$(abspath $(KIT_DIR))/final/nampa_pbc.odb HANDOFF_SPEF=$(abspath $(HANDOFF_PARASITICS))/$${suffix^^}.spef \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_CONSTRAINTS=constraints/$$mode.sdc \
+	    HANDOFF_OUT=$(abspath $(1))/$${mode}_$$suffix.sdc \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(2)/handoff_sdc_$${mode}_$$suffix.log 2>&1 \
+	    || { tail -n 20 $(2)/handoff_sdc_$${mode}_$$suffix.log; exit 1; }; \
+	  grep "^$$mode: " $(2)/handoff_sdc_$${mode}_$$suffix.log; \
+	done; done
 endef
 
 # Timer views of the clock gates for the check
@@ -252,7 +254,7 @@ handoff_lower = $(subst F,f,$(subst T,t,$(subst S,s,$(1))))
 handoff_check_one = echo "== hand-off constraints check: $(1) at $(2)"; \
   CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY="$(strip $(call handoff_liberty,$(2)))" \
     CHECK_NETLIST=$(HANDOFF_DIR)/nampa_pbc.v CHECK_SPEF=$(HANDOFF_DIR)/nampa_pbc_$(call handoff_lower,$(2)).spef \
-    CHECK_SDC=$(3)/$(1).sdc CHECK_REPORT=$(HANDOFF_SLACK_REPORT) CHECK_LIMIT_PS=$(HANDOFF_LIMIT_PS) \
+    CHECK_SDC=$(3)/$(1)_$(call handoff_lower,$(2)).sdc CHECK_REPORT=$(HANDOFF_SLACK_REPORT) CHECK_LIMIT_PS=$(HANDOFF_LIMIT_PS) \
     $(STA) -no_splash -exit -threads $(THREADS) flow/check_handoff_sdc.tcl > $(4)/check_$(1)_$(2).log 2>&1 || failed=1; \
   grep "^HANDOFF SDC" $(4)/check_$(1)_$(2).log \
     || { tail -n 5 $(4)/check_$(1)_$(2).log; echo "HANDOFF SDC FAIL $(1) $(2): no result"; failed=1; };
@@ -301,7 +303,7 @@ handoff-sdc-check: $(HANDOFF_SEQ_VIEWS)
 # The constraints check, seen failing on port budgets that count from the clock source
 handoff-sdc-fails: $(HANDOFF_SEQ_VIEWS)
 	@mkdir -p $(HANDOFF_CHECK_DIR)/fails
-	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_DIR)/func.sdc > $(HANDOFF_CHECK_DIR)/fails/func.sdc
+	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_DIR)/func_ss.sdc > $(HANDOFF_CHECK_DIR)/fails/func.sdc
 	test "$$(grep -c -- '-reference_pin' $(HANDOFF_CHECK_DIR)/fails/func.sdc)" = 0
 	if CHECK_MODE=func CHECK_CORNER=SS CHECK_LIBERTY="$(strip $(call handoff_liberty,SS))" \
 	  CHECK_NETLIST=$(HANDOFF_DIR)/nampa_pbc.v CHECK_SPEF=$(HANDOFF_DIR)/nampa_pbc_ss.spef \
