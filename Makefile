@@ -265,9 +265,9 @@ review-fails:
 	  python3 tests/cases/$$script.py --design $(DESIGN_JSON) --out $$dir/rtl --list $$dir/files.txt; \
 	  python3 tb/run_bench.py $$run --design $(DESIGN_JSON) --build $$dir --rtl $$(cat $$dir/files.txt) \
 	    > $$dir/bench.log 2>&1 || true; \
-	  if grep -q "^FAIL test=$$run " $$dir/bench.log; then \
+	  if grep -Eq "^FAIL test=$$run[ ,]" $$dir/bench.log; then \
 	    grep -E "^(FAIL |    )" $$dir/bench.log; \
-	  elif grep -q "^pass test=$$run " $$dir/bench.log; then \
+	  elif grep -Eq "^pass test=$$run[ ,]" $$dir/bench.log; then \
 	    echo "review case $$number: test=$$run passed with the fix taken out"; missed="$$missed $$number"; \
 	  else \
 	    tail -n 20 $$dir/bench.log; echo "review case $$number: test=$$run did not run"; missed="$$missed $$number"; \
