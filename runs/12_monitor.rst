@@ -378,3 +378,49 @@ worst path was not compared with run P's.
 The ECO's frozen check passed, so ports, pins with the 32 new ones, pin
 order, outline and the layers from V7 up are as in run Q. Hold inside the
 block after the ECO is 7.1 ps at FF, 1.8 ps more than release 1.1's.
+
+Hand-off views
+--------------
+
+``make handoff`` on ``eco12`` first failed its constraints check::
+
+   HANDOFF SDC FAIL func FF hold: 6.091 ps, sign-off 7.127 ps, difference -1.036 ps
+   HANDOFF SDC FAIL shift FF hold: 6.091 ps, sign-off 7.127 ps, difference -1.036 ps
+
+The worst hold path at FF was an AHB input, ``hwdata[30]`` into
+``u_regs.cfg_out_base_h[25]``, whose budget counted from the one register
+that release 1.1's single file names for SS, TT and FF together. At FF that
+register's arrival stood about 1 ps from the mean that sign-off counts from.
+The constraints are now written one file for each mode and corner, each with
+the register that sign-off names at that corner, and the check then passed
+with every worst slack within 0.037 ps of sign-off's (commit 2cf0b69). The
+corner-order check of the three timing views passed (680 arc tables, SS > TT
+> FF), and both failing cases failed as before.
+
+The Liberty views carry each feedthrough as a combinational arc from its
+input to its output, and the constraint files carry the 500 ps bounds. The
+abstract check on the hand-off abstract passed, and failed on the tool's own
+abstract that the views step keeps beside it (``build/handoff/logs``).
+
+Clean rebuild
+-------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of commit
+2280cb4 with ``build/`` pointing at a new, empty folder and ``HOME`` at an
+empty one. In 1,191 s it rebuilt synthesis and the frozen layout and ran the
+frozen design's own checks. The synthesized netlist (MD5 cdc033e5), the routed
+DEF (324d65c5) and netlist (929cb442) and the abstract (0f61de1b) equal run
+Q's byte for byte, and the GDS differs in its dates. Every check and failing
+case passed up to ``make review-fails``, which stopped with four cases
+reported as not run::
+
+   review cases not shown failing: 13 14s 16 17
+
+Each of the four had failed as it should (case 16: ``0 passed, 1 failed``
+with the AHB read error of its fault), but under the run's new name, such as
+``test=ahb,feedthrough``, which the rule's pattern did not read. Commit
+1684cbe reads a run whose test leads a list. The same build then checked out
+that commit and went on with ``make review-fails``, the frozen design's
+release run, the ECO with its checks, the ECO's release run and the hand-off
+views, as ``make signoff`` does after that point. It was not restarted from
+an empty folder.
