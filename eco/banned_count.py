@@ -12,6 +12,7 @@ FLOW_GROUPS = (
     ("macro clock and delay buffers (sram_clock_*, core_clock_delay*)", r"(sram_clock_|core_clock_delay)"),
     ("hold buffers (hold*)", r"hold\d+$"),
     ("port buffers (input*, output*)", r"(input|output)\d+$"),
+    ("monitor pin buffers (mon_*_buffer)", r"mon_\w+_buffer$"),
     ("repair buffers (rebuffer*, load_slew*)", r"(rebuffer|load_slew)\d+$"),
     ("repair logic (remap*)", r"remap\d+$"),
     ("top-level logic (_N_)", r"_\d+_$"),
