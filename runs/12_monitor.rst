@@ -424,3 +424,35 @@ that commit and went on with ``make review-fails``, the frozen design's
 release run, the ECO with its checks, the ECO's release run and the hand-off
 views, as ``make signoff`` does after that point. It was not restarted from
 an empty folder.
+
+``make review-fails`` then passed on commit 1684cbe (every named test failed
+on its fault, 870 s), and the frozen design's release run ``rel12-full``
+ended::
+
+   SIGNOFF FAIL nampa_pbc (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing 17 of 17, so its figures lie within 2 % of
+``full12``'s (setup 79.1 ps, hold 9.3 ps, 213.96 mW, 1.69 %, the same draw).
+It took 2,914 s with the review cases beside it. The script that ran it
+passed the sign-off's exit through ``tee`` and wrote 0 for it; the run's
+verdict line and the command's exit for ``SIGNOFF FAIL`` are 1, and the file
+was set to that.
+
+The ECO's part then stopped at ``make kit-impact``::
+
+   banned_count: ERROR: 32 cells belong to no unit or flow group, such as mon_ctrl_in_0_buffer
+
+since the count knew no group for the monitor's pin buffers, and ``make
+eco-kit`` in the working build had not needed it. Commit 186fc88 adds them to
+the flow's port buffers; ``make kit-impact`` then passed in the working build
+(38,229 banned instances, timing with the updated rules as before). The same
+clean-clone build went on from that commit with ``make signoff-eco
+SIGNOFF_FLAGS=--release``. Its result was not in when this record was
+written.
+
+CI
+--
+
+``HOME=<empty folder> .ci/run`` passed in fresh clones of commit 10273e4 in
+772 s, while ``full12`` shared the machine, and of commit 8b5aaf9 in 765 s,
+beside the clean rebuild's release run.
