@@ -665,7 +665,27 @@ def keepout_of(design):
     return keepout
 
 
-def check_keepout(frozen, eco, keepout):
+def notched_cover(design, layer, keepout, dbu):
+    """Whether a layer's blockages cover the keep-out but for notches above the monitor's stubs.
+
+    Each notch is at most one M3 pitch deep (36 nm) and 90 nm wide, along the keep-out's south edge."""
+    depth = round(0.036 * dbu)
+    width = round(0.090 * dbu)
+    boxes = [box for kind, name, _, found in design.blockage_list if kind == "LAYER" and name == layer for box in found]
+    upper = any(box[0] <= keepout[0] and box[1] <= keepout[1] + depth and box[2] >= keepout[2] and box[3] >= keepout[3]
+                for box in boxes)
+    strip = sorted((box[0], box[2]) for box in boxes if box[1] <= keepout[1] and box[3] >= keepout[1] + depth)
+    if not upper or not strip:
+        return False
+    reach = keepout[0]
+    for start, end in strip:
+        if start - reach > width:
+            return False
+        reach = max(reach, end)
+    return keepout[2] - reach <= width
+
+
+def check_keepout(frozen, eco, keepout, dbu):
     faults = []
     if keepout is None:
         faults.append("the frozen DEF has no hard placement blockage")
@@ -681,6 +701,7 @@ def check_keepout(frozen, eco, keepout):
         covered = {layer for kind, layer, _, boxes in eco.blockage_list if kind == "LAYER"
                    for box in boxes if box[0] <= keepout[0] and box[1] <= keepout[1]
                    and box[2] >= keepout[2] and box[3] >= keepout[3]}
+        covered |= {layer for layer in ("M3",) if notched_cover(eco, layer, keepout, dbu)}
         bare = [f"M{level}" for level in range(1, LOW_LEVEL + 1) if f"M{level}" not in covered]
         if bare:
             faults.append(f"routing blockages missing on {' '.join(bare)}")
@@ -802,7 +823,7 @@ def main():
     failures = check_banned(eco, banned)
     failures += check_macros(frozen, eco)
     failures += check_power(frozen, eco)
-    failures += check_keepout(frozen, eco, keepout)
+    failures += check_keepout(frozen, eco, keepout, tech.dbu)
     if keepout is None:
         failures += result("keep-out-cells", False, "no keep-out to test against")
         failures += result("keep-out-rows", False, "no keep-out to test against")
