@@ -447,8 +447,19 @@ eco-kit`` in the working build had not needed it. Commit 186fc88 adds them to
 the flow's port buffers; ``make kit-impact`` then passed in the working build
 (38,229 banned instances, timing with the updated rules as before). The same
 clean-clone build went on from that commit with ``make signoff-eco
-SIGNOFF_FLAGS=--release``. Its result was not in when this record was
-written.
+SIGNOFF_FLAGS=--release``, which stopped at ``make eco-check``::
+
+   FAIL  keep-out         routing blockages missing on M3
+
+since the ECO checks' keep-out rule wanted one M3 blockage over the whole
+keep-out, where the floorplan now leaves the stubs' notches. Commit 4ae9929
+accepts notches of at most 36 nm by 90 nm along the south edge, as the
+floorplan check does; ``make eco-check`` then passed in the working build
+(0 failed) and ``make eco-check-fails`` still failed on every fault. The
+new rule has no failing case of its own. The clean-clone build went on again
+from that commit, but its ECO release run could not finish within the
+session, so release 1.2's ECO has no release run; ``eco12`` is its run of
+record.
 
 CI
 --
