@@ -164,7 +164,7 @@ ECO_BANNED ?= $(BUILD_DIR)/kit_update/banned_masters.txt
 ECO_CHECK_DIR ?= $(BUILD_DIR)/eco_kit/check
 ECO_FAULT_DIR := $(BUILD_DIR)/eco_kit/faults
 ECO_FAULTS := macro-moved:macros vdd-via-removed:power-grid keepout-wire:keep-out-metal \
-  keepout-cell:keep-out-cells pin-moved:pins truncated:read
+  keepout-cell:keep-out-cells pin-moved:pins notch-widened:keep-out truncated:read
 
 .PHONY: eco-check eco-check-fails
 
@@ -190,6 +190,8 @@ eco-check-fails: $(ECO_FROZEN) $(ECO_BANNED)
 	  if grep "^FAIL" $(ECO_FAULT_DIR)/$$fault.log | grep -v -e "^FAIL  banned " -e "^FAIL  $$item "; then \
 	    echo "the $$fault fault failed other items too"; exit 1; fi; \
 	done
+	@# The widened notch must fail the notch rule itself, not only the comparison with the frozen blockages
+	grep "^FAIL  keep-out .*routing blockages missing on M3" $(ECO_FAULT_DIR)/notch-widened.log | grep -o "routing blockages.*"
 	if python3 eco/changed_instances.py $(ECO_FROZEN) $(ECO_FAULT_DIR)/truncated.def -o $(ECO_FAULT_DIR)/truncated.tsv \
 	  > $(ECO_FAULT_DIR)/truncated_changes.log 2>&1; then \
 	  echo "the instance list read a truncated DEF"; exit 1; fi

@@ -456,7 +456,11 @@ keep-out, where the floorplan now leaves the stubs' notches. Commit 4ae9929
 accepts notches of at most 36 nm by 90 nm along the south edge, as the
 floorplan check does; ``make eco-check`` then passed in the working build
 (0 failed) and ``make eco-check-fails`` still failed on every fault. The
-new rule has no failing case of its own. The clean-clone build went on again
+new rule then had no failing case of its own; the fault ``notch-widened``
+(the M3 obstruction between the first two notches taken out, which joins
+them into a 666 nm gap) gives it one, and ``make eco-check-fails`` in the
+working build failed it with "routing blockages missing on M3" in the
+keep-out item and no other item but the banned count. The clean-clone build went on again
 from that commit, but its ECO release run could not finish within the
 session, so release 1.2's ECO has no release run; ``eco12`` is its run of
 record.

@@ -15,6 +15,7 @@ FAULTS = {
     "keepout_wire": "add an M3 segment across the middle of the keep-out to the first routed net",
     "keepout_cell": "move the first logic cell into the middle of the keep-out",
     "pin_moved": "move the first signal pin along its edge by one track",
+    "notch_widened": "take out the M3 obstruction between the first two monitor notches, which joins them into one gap",
     "truncated": "cut the file off in the middle of NETS",
 }
 
@@ -58,6 +59,9 @@ with open(args.source) as source, open(args.copy, "w") as copy:
         if words and words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") and len(words) == 3:
             section = words[0]
             nets_total = int(words[1]) if section == "NETS" else nets_total
+            # The fault that takes a blockage out counts one fewer in the section's header
+            if section == "BLOCKAGES" and args.fault == "notch_widened":
+                line = f"BLOCKAGES {int(words[1]) - 1} ;\n"
         elif words[:1] == ["END"]:
             section = None
         elif section in ("SPECIALNETS", "NETS") and words[:1] == ["-"]:
@@ -109,6 +113,12 @@ with open(args.source) as source, open(args.copy, "w") as copy:
             new = line.replace(found.group(0), f"+ {found.group(1)} ( {x} {y} ) {found.group(4)}")
             print(f"line {number}: pin of net {net}: {line.strip()}  ->  {new.strip()}")
             line, done = new, True
+
+        elif args.fault == "notch_widened" and section == "BLOCKAGES" and words[1:3] == ["LAYER", "M3"] \
+                and int(words[6]) == keepout[1] and int(words[10]) - int(words[6]) < 100 \
+                and int(words[5]) > keepout[0] and int(words[9]) - int(words[5]) < 1000:
+            print(f"line {number}: removed '{line.strip()}'")
+            line, done = "", True
 
         elif args.fault == "truncated" and section == "NETS" and nets_seen > nets_total // 2 and words[:1] == ["-"]:
             print(f"line {number}: cut off before net {net}")
