@@ -302,6 +302,14 @@ include eco/eco.mk
 # Full rebuild and sign-off
 # Build everything from the netlist to GDS and views, run the project's own
 # checks on the routed design, then the sign-off command on the whole.
+# Drop at the keep-out's edge, read from a sign-off run's voltage tables (the monitor's
+# own share is an estimate in the run record: the analysis draws no current for it)
+.PHONY: keepout-drop
+KEEPOUT_DROP_RUN ?= $(BUILD_DIR)/signoff/full
+KEEPOUT_DROP_DEF ?= $(BUILD_DIR)/final/nampa_pbc.def
+keepout-drop:
+	python3 flow/keepout_drop.py $(KEEPOUT_DROP_DEF) $(KEEPOUT_DROP_RUN)/ir/VDD.voltage.csv $(KEEPOUT_DROP_RUN)/ir/VSS.voltage.csv
+
 .PHONY: signoff signoff-eco signoff-verdicts
 signoff:
 	@rm -f $(BUILD_DIR)/signoff/full.rc $(BUILD_DIR)/signoff/eco.rc

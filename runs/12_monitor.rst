@@ -153,6 +153,14 @@ drop by that ratio bounds the monitor's addition at about 0.9 mV, which would
 put the worst drop at the straps near 5.8 mV (0.8 %), against the 21 mV (3 %)
 that the block keeps for itself.
 
+``make keepout-drop`` (``flow/keepout_drop.py``) makes this reading from a
+run's voltage tables and the routed DEF's keep-out; it gives the figures above
+again from ``q_layout``. On ``eco12`` (the ECO's DEF) it reads 10,799 ``VDD``
+pins, 0.52 mV on average and 4.83 mV at worst (``VSS``: 0.54 and 3.66 mV),
+with a worst drop of 11.9 mV (1.69 %) for the block. The ECO keeps the grid,
+and its power (214.6 mW) moves the monitor's ratio to 7.7 %, so the same own
+estimate gives about 0.9 mV for the monitor there too.
+
 Abstract
 --------
 
