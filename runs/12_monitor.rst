@@ -469,13 +469,56 @@ new rule then had no failing case of its own; the fault ``notch-widened``
 them into a 666 nm gap) gives it one, and ``make eco-check-fails`` in the
 working build failed it with "routing blockages missing on M3" in the
 keep-out item and no other item but the banned count. The clean-clone build went on again
-from that commit, but its ECO release run could not finish within the
-session, so release 1.2's ECO has no release run; ``eco12`` is its run of
-record.
+from commit 4ae9929, but its ECO release run could not finish within that
+session.
+
+Release rebuild at 1379af6
+--------------------------
+
+Commit 1379af6 holds the three fixes and the notch rule's failing case.
+``make signoff SIGNOFF_FLAGS=--release`` ran once, without a stop, from a
+new clone of it with ``build/`` pointing at a new, empty folder and ``HOME``
+at an empty one, on the machine alone but for CI in its first 12 minutes. It
+took 8,068 s (2 h 14 min): synthesis, the frozen layout and its views in 4
+minutes, the frozen design's own checks and failing cases to 15:08, its
+release run ``rel12c-full`` (48 min), the kit update, ECO and their checks
+(10 min), the ECO's release run ``rel12c-eco`` (50 min), then the hand-off
+views, their checks and the abstract check (9 min).
+
+The synthesized netlist (MD5 cdc033e5), the routed DEF (324d65c5) and
+netlist (929cb442) and the abstract (0f61de1b) equal run Q's, and the ECO's
+DEF (727eceab) and netlist (9b794426) and the hand-off LEF (0f61de1b) equal
+those of the working build, byte for byte. Every own check and failing case
+passed, the notch-widened fault included. The ECO's equivalence::
+
+   Verdict: EQUIVALENT (exit 0)
+
+and the two release runs::
+
+   SIGNOFF FAIL nampa_pbc (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL nampa_pbc_eco (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
+each with ``record`` passing 17 of 17. Every item of both reports other than
+``record`` and the mutant verdict (``FAIL`` under ``--release``, ``OPEN``
+under ``--record``) reads as in ``full12`` and ``eco12``: setup 79.1 and
+69.8 ps at SS, hold 9.3 and 7.1 ps at FF, 213.96 and 214.63 mW, the same
+draw of 25 of 30. The mutants were tried again there, with the same
+analyses' limits, so the ``tool:`` rows stay. The hand-off's constraints
+check::
+
+   HANDOFF SDC PASS func FF hold: 7.127 ps, sign-off 7.127 ps, difference -0.000 ps
+   VIEWS PASS: 680 arc tables in corner order SS > TT > FF
+
+and the abstract check on the hand-off LEF ended ``ABSTRACT CHECK PASS``,
+and failed on the bloated abstract (``DRT-0073``) as it should. ``make
+signoff-verdicts`` then reported both runs' exit 1 and made ``make signoff``
+end with exit 2, as for releases 1.0 and 1.1, whose only failing check was
+the same. The figures in the README match this run.
 
 CI
 --
 
 ``HOME=<empty folder> .ci/run`` passed in fresh clones of commit 10273e4 in
-772 s, while ``full12`` shared the machine, and of commit 8b5aaf9 in 765 s,
-beside the clean rebuild's release run.
+772 s, while ``full12`` shared the machine, of commit 8b5aaf9 in 765 s,
+beside the clean rebuild's release run, and of commit 1379af6 in 704 s,
+beside the release rebuild.

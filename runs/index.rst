@@ -4,8 +4,8 @@ Runs
 Each run below decided something. Its record gives the cause, the change and the
 report lines. Setup is at SS and hold at FF, on global-route parasitics up to
 run I and on extracted parasitics from run J on. Cell area and utilization are
-at placement, except for runs J, L and N, where they are taken from the routed
-database (fill and taps left out). Utilization counts cells and macros over the
+at placement, except for runs J, L, N, P and Q, where they are taken from the
+routed database (fill and taps left out). Utilization counts cells and macros over the
 die less the keep-out, as the floorplan check does.
 
 .. list-table::
@@ -209,6 +209,17 @@ die less the keep-out, as the floorplan check does.
      - 15074.8
      - 53.5
      - 7152093
+   * - Q
+     - ``12_monitor.rst``
+     - hold ECO, GDS and views
+     - 77.8
+     - 0.0
+     - 9.7
+     - 0
+     - 0
+     - 14950.2
+     - 53.3
+     - 51e599a
 
 Run 0 is the committed flow, before this series. It timed ``scan_en`` to every
 SE pin for setup. Runs A to L read the functional constraints with the setup
@@ -247,3 +258,11 @@ from a clean clone rebuilt the same databases and views, and both
 configurations' release runs (``rel11-full``, ``rel11-eco``) failed on the
 mutant bar alone. It also gives the own checks added afterwards for the new
 mutant survivors.
+
+``12_monitor.rst`` records release 1.2: the monitor's connections through the
+keep-out, their review, the bench's new tests, the frozen design rebuilt with
+the new pins as run Q (trials Q0 and Q1 in the record), the kit-update ECO on
+its routed database, the hand-off abstract with the keep-out open and its
+check, the sign-off runs ``full12`` and ``eco12`` (``--record``), and
+``make signoff`` from a clean clone of commit 1379af6, whose release runs
+(``rel12c-full``, ``rel12c-eco``) failed on the mutant bar alone.
