@@ -520,5 +520,5 @@ CI
 
 ``HOME=<empty folder> .ci/run`` passed in fresh clones of commit 10273e4 in
 772 s, while ``full12`` shared the machine, of commit 8b5aaf9 in 765 s,
-beside the clean rebuild's release run, and of commit 1379af6 in 704 s,
-beside the release rebuild.
+beside the clean rebuild's release run, of commit 1379af6 in 704 s,
+beside the release rebuild, and of commit b5e4210 in 709 s, alone.
