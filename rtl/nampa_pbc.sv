@@ -64,6 +64,7 @@ module nampa_pbc
   logic                 enable;
   logic [ADDR_BITS-1:0] cfg_out_base;
   logic                 cfg_base_load;
+  logic                 cfg_capture;
 
   // frame allocation
   logic                  alloc_valid;
@@ -295,6 +296,7 @@ module nampa_pbc
     .enable         (enable),
     .cfg_out_base   (cfg_out_base),
     .cfg_base_load  (cfg_base_load),
+    .cfg_capture    (cfg_capture),
     .hclk           (hclk),
     .hresetn        (hresetn),
     .cfg_ctrl_enable(cfg_ctrl_enable),
@@ -317,6 +319,7 @@ module nampa_pbc
     .port_rst_n        (port_rst_n),
     .enable            (enable),
     .cfg_base_load     (cfg_base_load),
+    .cfg_capture       (cfg_capture),
     .cfg_out_base      (cfg_out_base),
     .vin_valid         (vin_valid),
     .vin_ready         (vin_ready),

@@ -14,6 +14,7 @@ module pbc_cdc (
   output logic        enable,
   output logic [26:0] cfg_out_base,
   output logic        cfg_base_load,
+  output logic        cfg_capture,
 
   // register file side
   input  logic        hclk,
@@ -191,6 +192,9 @@ module pbc_cdc (
 
   assign config_capture = config_req_sync && !config_ack && config_armed && hresetn_sync;
 
+  // The ingress must not open a block from the copy that this capture replaces.
+  assign cfg_capture = config_capture;
+
   // flag a write address load
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,11 +290,13 @@ module pbc_cdc (
     end
   end
 
-  // After core reset the sender waits 31 cycles before it loads new data. The hclk
+  // The sender restarts with either reset, since the receiver's reset clears the
+  // acknowledge, which the sender must not take as the end of its handshake.
+  // After a reset the sender waits 31 cycles before it loads new data. The hclk
   // side can still capture and acknowledge a request dropped in reset for about
   // four hclk cycles, and the held data must stay put until that is over.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !hresetn_sync) begin
       status_settle <= 5'd0;
     end else if (status_settle != 5'd31) begin
       status_settle <= status_settle + 5'd1;
@@ -320,7 +326,7 @@ module pbc_cdc (
 
   // raise the request, drop it on acknowledge
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !hresetn_sync) begin
       status_req <= 1'b0;
     end else if (status_load) begin
       status_req <= 1'b1;

@@ -11,6 +11,7 @@ module pbc_ingress
   // configuration
   input  logic                           enable,
   input  logic                           cfg_base_load,
+  input  logic                           cfg_capture,
   input  logic [ADDR_BITS-1:0]           cfg_out_base,
 
   // vertex stream
@@ -210,8 +211,10 @@ module pbc_ingress
   assign active_next = (started | block_start) & ~block_complete;
 
   // The allocator sees a take one cycle late, so alloc_valid is not trusted
-  // in the cycle where the take is still on its way.
-  assign open_next = enable & alloc_valid & ~alloc_take;
+  // in the cycle where the take is still on its way. A configuration captured
+  // at the coming edge replaces enable and the base, so no block is opened
+  // from the copy that it replaces.
+  assign open_next = enable & ~cfg_capture & alloc_valid & ~alloc_take;
 
   assign queue_fill = queue_count + (QUEUE_BITS + 1)'(queue_push);
 
