@@ -247,20 +247,23 @@ mutant-proofs-fails:
 	done; \
 	echo "mutant proofs: every broken variant gave a counterexample"
 
-# The bench must fail on each design review case with its fix taken out
+# The bench must fail on each design review case and crossing fault with its fix taken out
 # Each entry is case:script:test. The test name goes before --rtl, which takes every
 # word after it. A case whose bench does not build counts as not shown.
 REVIEW_DIR := $(BUILD_DIR)/review
 REVIEW_CASES := 12:early_frame_release:frames 13:short_remap_fill:shapes 14:cleared_held_config:hresetn \
   14s:cleared_snapshot:core_reset 15:reload_every_capture:restart 16:stored_read_value:ahb \
   17:kept_vertex_done:core_reset
+# Crossing faults found after the review. Each entry names the whole run that
+# holds its test, since the bench picks runs by the start of their text.
+FAULT_CASES := capture:open_on_capture:restart,capture_race status-hresetn:status_sender_hresetn:hresetn,hresetn_pulses
 
 review-fails:
 	@start=$$(date +%s); missed=""; \
-	for entry in $(REVIEW_CASES); do \
+	for entry in $(REVIEW_CASES) $(FAULT_CASES); do \
 	  IFS=: read -r number script run <<< "$$entry"; \
 	  dir=$(REVIEW_DIR)/$$number; \
-	  echo "review case $$number: $$script, test=$$run in $$dir"; \
+	  echo "case $$number: $$script, test=$$run in $$dir"; \
 	  rm -rf $$dir; mkdir -p $$dir; \
 	  python3 tests/cases/$$script.py --design $(DESIGN_JSON) --out $$dir/rtl --list $$dir/files.txt; \
 	  python3 tb/run_bench.py $$run --design $(DESIGN_JSON) --build $$dir --rtl $$(cat $$dir/files.txt) \
@@ -268,13 +271,13 @@ review-fails:
 	  if grep -Eq "^FAIL test=$$run[ ,]" $$dir/bench.log; then \
 	    grep -E "^(FAIL |    )" $$dir/bench.log; \
 	  elif grep -Eq "^pass test=$$run[ ,]" $$dir/bench.log; then \
-	    echo "review case $$number: test=$$run passed with the fix taken out"; missed="$$missed $$number"; \
+	    echo "case $$number: test=$$run passed with the fix taken out"; missed="$$missed $$number"; \
 	  else \
-	    tail -n 20 $$dir/bench.log; echo "review case $$number: test=$$run did not run"; missed="$$missed $$number"; \
+	    tail -n 20 $$dir/bench.log; echo "case $$number: test=$$run did not run"; missed="$$missed $$number"; \
 	  fi; \
 	done; \
 	echo "review cases took $$(( $$(date +%s) - start )) s"; \
-	if [ -n "$$missed" ]; then echo "review cases not shown failing:$$missed"; exit 1; fi; \
+	if [ -n "$$missed" ]; then echo "cases not shown failing:$$missed"; exit 1; fi; \
 	echo "review cases: every named test failed on its fault"
 
 # Early sign-off on the placed design

@@ -70,9 +70,9 @@
       "+test=backpressure,slow_writer +seed=3 +slow_seed=102",
       "+test=malformed",
       "+test=ahb,feedthrough",
-      "+test=core_reset,walker_reset",
-      "+test=hresetn",
-      "+test=restart",
+      "+test=core_reset,walker_reset,core_reset_writes",
+      "+test=hresetn,hresetn_pulses",
+      "+test=restart,capture_race",
       "+test=shapes,one_column",
       "+test=frames"
     ]

@@ -473,7 +473,7 @@ module nampa_pbc_tb;
   endfunction
 
   // Wait until every sent beat is taken and every expected beat written.
-  task automatic wait_quiescent(input int patience = 6000);
+  task automatic wait_quiescent(input int patience = 6000, input int tail = 200);
     last_progress = core_cycle;
     while (!(input_empty() && !model.receiving() && board.outstanding == 0)) begin
       @(posedge core_clk);
@@ -485,7 +485,7 @@ module nampa_pbc_tb;
     end
 
     // no beat may follow
-    wait_core(200);
+    wait_core(tail);
   endtask
 
   task automatic wait_started(input int count);
@@ -1588,6 +1588,375 @@ module nampa_pbc_tb;
     test_random(40, 64, 128);
   endtask
 
+  // BEATS as the bench counted it at each of the last 64 falling hclk edges
+  localparam int BEAT_HISTORY = 64;
+  int unsigned beats_at_hclk[BEAT_HISTORY];
+  longint hclk_count = 0;
+  longint release_hclk = 0;
+
+  always @(negedge hclk) begin
+    beats_at_hclk[hclk_count % BEAT_HISTORY] = epoch_beats;
+    hclk_count++;
+  end
+
+  // hresetn low at one rising hclk edge, released at the falling edge after it
+  task automatic pulse_hresetn(input bit aligned = 1'b0);
+    if (!aligned) begin
+      @(negedge hclk);
+    end
+    hresetn = 1'b0;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    release_hclk = hclk_count;
+    master.clear_mirror();
+  endtask
+
+  // One vertex and one triangle, so that the first beat on each stream is its last.
+  function automatic pbc_stimulus single_block();
+    pbc_stimulus block;
+    block = new();
+    add_vertices(block, 1);
+    block.triangles.push_back(random_triangle(1));
+    return block;
+  endfunction
+
+  // Let a held block go at a falling core_clk edge, so that both first beats
+  // are valid from the rising edge after the given number of cycles.
+  task automatic offer_held_block(input int cycles);
+    wait_core(cycles);
+    @(negedge core_clk);
+    hold_blocks(1'b0);
+  endtask
+
+  localparam int RACE_OFFSETS = 40;
+  localparam int RACE_SWEEPS = 2;
+  localparam int RACE_WINDOW = 40;
+  localparam int PHASE_WINDOW_PS = 60;
+  localparam logic [31:0] RACE_BASE = 32'h0004_0000;
+  localparam logic [31:0] RACE_BASE_A = 32'h0990_0000;
+  localparam logic [31:0] RACE_BASE_B = 32'h09A0_0000;
+
+  // Stop at a falling hclk edge that comes phase_ps to phase_ps + 60 ps after
+  // a rising core_clk edge. Every point of a sweep starts at the same phase,
+  // so that the capture falls at the same offset each time and one offset
+  // meets it exactly.
+  task automatic align_hclk_phase(input int phase_ps);
+    int period_ps;
+    period_ps = core_low_ps + core_high_ps;
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      int phase;
+      @(negedge hclk);
+      phase = int'((now_ps() - longint'(core_low_ps)) % longint'(period_ps));
+      if (phase >= phase_ps && phase < phase_ps + PHASE_WINDOW_PS) begin
+        return;
+      end
+    end
+    fail($sformatf("no falling hclk edge within 400 cycles comes %0d ps after a rising core_clk edge", phase_ps));
+  endtask
+
+  // A sweep must see blocks taken ahead of the clear and blocks held back by
+  // it, or it never crossed the capture.
+  function automatic void check_sweep(string label, int taken, int held);
+    note($sformatf("%s: %0d blocks taken before ENABLE was cleared, %0d held until it was written", label, taken, held));
+    if (taken == 0 || held == 0) begin
+      fail($sformatf("%s: the offsets did not cross the capture that clears ENABLE", label));
+    end
+  endfunction
+
+  // Sweep the offset at which a held block is offered after a configuration
+  // that clears ENABLE, sent by a register file reset or by writes of CTRL = 1,
+  // CTRL = 0 and OUT_BASE in successive cycles while a restart is pending. A
+  // block taken before ENABLE is written again follows the previous one or
+  // takes the restart pending before the clear, and a block held back starts
+  // at the OUT_BASE written after it.
+  task automatic race_sweeps(input string cause, input bit by_writes);
+    string cause_event;
+    cause_event = "release";
+    if (by_writes) begin
+      cause_event = "writes";
+    end
+    for (int sweep = 0; sweep < RACE_SWEEPS; sweep++) begin
+      int taken;
+      int held;
+      int phase_ps;
+      string label;
+      phase_ps = $urandom_range(core_low_ps + core_high_ps - PHASE_WINDOW_PS - 100, 100);
+      label = $sformatf("%s sweep %0d", cause, sweep);
+      note($sformatf("%s: every point starts %0d to %0d ps after a rising core_clk edge", label, phase_ps,
+                     phase_ps + PHASE_WINDOW_PS));
+      taken = 0;
+      held = 0;
+      for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+        int started;
+        int failed_before;
+        longint origin;
+        failed_before = failures;
+        started = model.blocks_started;
+        hold_blocks(1'b1);
+        send(single_block());
+
+        // clear ENABLE
+        if (by_writes) begin
+          ahb_op_t ops[$];
+          master.write(REG_OUT_BASE, RACE_BASE_A);
+          model.restart(RACE_BASE_A[31:5]);
+          settle();
+          ops.push_back(master.write_op(REG_CTRL, 32'h1));
+          ops.push_back(master.write_op(REG_CTRL, 32'h0));
+          ops.push_back(master.write_op(REG_OUT_BASE, RACE_BASE_B));
+          align_hclk_phase(phase_ps);
+          master.run(ops, 1'b1);
+        end else begin
+          align_hclk_phase(phase_ps);
+          pulse_hresetn(1'b1);
+        end
+        origin = core_cycle;
+
+        // offer the block and see whether it was taken
+        offer_held_block(offset);
+        wait_core(RACE_WINDOW);
+        if (model.blocks_started > started) begin
+          taken++;
+          note($sformatf("%s, offset %0d: taken %0d cycles after the %s", label, offset, start_cycles[$] - origin,
+                         cause_event));
+        end else begin
+          held++;
+          note($sformatf("%s, offset %0d: held", label, offset));
+        end
+
+        // enable again
+        if (by_writes) begin
+          model.restart(RACE_BASE_B[31:5]);
+          master.write(REG_CTRL, 32'h1);
+        end else begin
+          configure(RACE_BASE, 1'b1);
+        end
+        wait_quiescent(6000, 20);
+
+        // The addresses that follow a misplaced block are wrong too, so the
+        // case stops at its first failure.
+        if (failures > failed_before) begin
+          note($sformatf("%s, offset %0d: the block was misplaced, and the rest of the sweeps are skipped", label,
+                         offset));
+          board.flush();
+          return;
+        end
+      end
+      check_sweep(label, taken, held);
+    end
+  endtask
+
+  task automatic test_capture_race();
+    configure(RACE_BASE, 1'b1);
+    start_writer(100);
+    set_stalls(0);
+    send(single_block());
+    wait_quiescent();
+    race_sweeps("hresetn", 1'b0);
+    race_sweeps("write", 1'b1);
+    check_status();
+  endtask
+
+  localparam int HRESETN_PULSES = 60;
+  localparam logic [31:0] PULSE_BASE = 32'h0100_0000;
+  localparam logic [31:0] PULSE_BASE_STEP = 32'h0010_0000;
+
+  // BLOCKS, TILES and BEATS as last read, and whether a read since the last
+  // hresetn has shown the running count
+  logic [31:0] count_floor[3] = '{0, 0, 0};
+  bit count_shown[3] = '{0, 0, 0};
+
+  // Read the status registers in traffic. The core's counts never go back
+  // while it is not reset, so a copy is either the 0 left by hresetn before
+  // the first refresh, or at least the last count read. No copy is ahead of
+  // the bench's own count.
+  task automatic check_status_copies();
+    ahb_op_t ops[$];
+    logic [31:0] bound[3];
+    string names[3];
+    names = '{"BLOCKS", "TILES", "BEATS"};
+    ops.push_back(master.read_op(REG_BLOCKS));
+    ops.push_back(master.read_op(REG_TILES));
+    ops.push_back(master.read_op(REG_BEATS));
+    ops.push_back(master.read_op(REG_STATUS));
+    ops.push_back(master.read_op(REG_ERRORS));
+    master.run(ops);
+    bound = '{model.total_blocks, model.total_tiles, epoch_beats};
+
+    // The BEATS read ended two cycles before the last one. From the first
+    // refresh after hresetn, which comes within 32 cycles of the release, its
+    // copy is at most 32 cycles old. Two more cycles are allowed because the
+    // history is sampled at falling edges.
+    if (hclk_count > 36 && (ops[2].rdata != 0 || hclk_count - release_hclk >= 36)) begin
+      int unsigned oldest;
+      oldest = beats_at_hclk[(hclk_count - 2 - 34) % BEAT_HISTORY];
+      if (ops[2].rdata < oldest) begin
+        fail($sformatf("BEATS read %0d, %0d hclk cycles after hresetn rose, when 34 cycles earlier %0d beats had moved",
+                       ops[2].rdata, hclk_count - 2 - release_hclk, oldest));
+      end
+    end
+
+    // running counts
+    for (int count = 0; count < 3; count++) begin
+      logic [31:0] value;
+      value = ops[count].rdata;
+      if (value == 0 && !count_shown[count]) begin
+        continue;
+      end
+      if (value < count_floor[count]) begin
+        fail($sformatf("%s read %0d after %0d", names[count], value, count_floor[count]));
+      end
+      if (value > bound[count]) begin
+        fail($sformatf("%s read %0d, more than the %0d counted by the bench", names[count], value, bound[count]));
+      end
+      count_floor[count] = value;
+      count_shown[count] = 1'b1;
+    end
+
+    // STATUS and ERRORS
+    if (ops[3].rdata[31:8] != '0 || ops[3].rdata[3:2] != '0 || ops[3].rdata[7:4] > 4'd8) begin
+      fail($sformatf("STATUS read 0x%08h", ops[3].rdata));
+    end
+    if (ops[4].rdata > model.total_errors) begin
+      fail($sformatf("ERRORS read %0d, more than the %0d counted by the bench", ops[4].rdata, model.total_errors));
+    end
+  endtask
+
+  // block feeder on
+  bit feeding = 1'b0;
+
+  // hresetn alone, pulsed some 300 ns apart while blocks stream and the core's
+  // counts move in nearly every cycle
+  task automatic test_hresetn_pulses();
+    int reads;
+    configure(PULSE_BASE, 1'b1);
+    start_writer(100);
+    set_stalls(0);
+    count_shown = '{0, 0, 0};
+    feeding = 1'b1;
+    fork
+      begin
+        while (feeding) begin
+          if (vertex_source.depth() < 120 && triangle_source.depth() < 240) begin
+            send(random_block(32, 64));
+          end
+          wait_core(8);
+        end
+      end
+    join_none
+    wait_started(4);
+
+    reads = 0;
+    for (int pulse = 0; pulse < HRESETN_PULSES; pulse++) begin
+      ahb_op_t ops[$];
+      longint due_ps;
+      due_ps = now_ps() + longint'($urandom_range(350000, 250000));
+      pulse_hresetn();
+      count_shown = '{0, 0, 0};
+
+      // A refresh needs a new request through the synchronizer, so the
+      // copies still read 0 in the first two cycles.
+      ops.push_back(master.read_expect(REG_BEATS, 32'h0));
+      ops.push_back(master.read_expect(REG_STATUS, 32'h0));
+      master.run(ops, 1'b1);
+
+      // enable again once the core holds the cleared configuration
+      settle();
+      configure(PULSE_BASE + (pulse + 1) * PULSE_BASE_STEP, 1'b1);
+
+      // read in traffic until the next pulse is due
+      while (now_ps() + 40000 < due_ps) begin
+        wait_hclk($urandom_range(16, 2));
+        check_status_copies();
+        reads++;
+      end
+      if (now_ps() < due_ps) begin
+        #((due_ps - now_ps()) * 1ps);
+      end
+      if (pulse % 10 == 9) begin
+        note($sformatf("%0d hresetn pulses, %0d status reads", pulse + 1, reads));
+      end
+    end
+    note($sformatf("%0d hresetn pulses, %0d status reads in traffic, %0d blocks taken", HRESETN_PULSES, reads,
+                   model.blocks_started));
+    feeding = 1'b0;
+    wait_core(16);
+    wait_quiescent();
+    check_status();
+  endtask
+
+  localparam int CORE_PULSES = 24;
+
+  // register writer on
+  bit writing = 1'b0;
+
+  // core_rst_n pulsed while CTRL and OUT_BASE writes flow. The core must end
+  // with the last values written.
+  task automatic test_core_reset_writes();
+    int writes;
+    configure(32'h0500_0000, 1'b1);
+    start_writer(100);
+    set_stalls(0);
+    send(random_block(16, 32));
+    wait_quiescent();
+
+    writes = 0;
+    writing = 1'b1;
+    fork
+      begin
+        while (writing) begin
+          ahb_op_t ops[$];
+          for (int write = $urandom_range(4, 1); write > 0; write--) begin
+            if ($urandom_range(1) == 0) begin
+              ops.push_back(master.write_op(REG_CTRL, {31'b0, 1'($urandom_range(1))}));
+            end else begin
+              ops.push_back(master.write_op(REG_OUT_BASE, $urandom() & 32'h07FF_FFE0));
+            end
+          end
+          master.run(ops);
+          writes += ops.size();
+          wait_hclk($urandom_range(12));
+        end
+      end
+      begin
+        for (int pulse = 0; pulse < CORE_PULSES; pulse++) begin
+          wait_core($urandom_range(120, 10));
+
+          // Low for more than two periods, between edges.
+          #($urandom_range(core_low_ps + core_high_ps - 2, 1) * 1ps);
+          core_rst_n = 1'b0;
+          wait_core($urandom_range(8, 3));
+          #($urandom_range(core_low_ps + core_high_ps - 2, 1) * 1ps);
+          core_rst_n = 1'b1;
+        end
+        wait_core($urandom_range(60));
+        writing = 1'b0;
+      end
+    join
+    model.core_reset(master.mirror_base);
+    board.flush();
+    written_before_epoch = board.blocks_written;
+    epoch_beats = 0;
+    note($sformatf("%0d core resets with %0d writes, last CTRL %0d and OUT_BASE 0x%08h", CORE_PULSES, writes,
+                   master.mirror_enable, {master.mirror_base, 5'b0}));
+
+    // the last values written, ENABLED included
+    settle();
+    master.check_read(REG_CTRL, {31'b0, master.mirror_enable});
+    master.check_read(REG_OUT_BASE, {master.mirror_base, 5'b0});
+    check_status();
+
+    // the first block starts at the last OUT_BASE
+    if (!master.mirror_enable) begin
+      master.write(REG_CTRL, 32'h1);
+    end
+    for (int block = 0; block < 3; block++) begin
+      send(random_block(32, 64));
+    end
+    wait_quiescent();
+    check_status();
+  endtask
+
   task automatic run_test(input string name);
     note($sformatf("test %s", name));
     case (name)
@@ -1606,6 +1975,9 @@ module nampa_pbc_tb;
       "walker_reset": test_walker_reset();
       "slow_writer": test_slow_writer();
       "one_column": test_one_column();
+      "capture_race": test_capture_race();
+      "hresetn_pulses": test_hresetn_pulses();
+      "core_reset_writes": test_core_reset_writes();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
