@@ -240,7 +240,15 @@ synchronizer wrapper (``pbc_sync``). Configuration crosses into ``core_clk``
 and the status counts cross out to ``hclk`` as held data under four-phase
 request and acknowledge handshakes. The held data is not cleared by the
 sender's reset and changes only while its channel is idle, so a receiver never
-captures a mix of old and new bits. Crossing paths are bounded by
+captures a mix of old and new bits. A receiver's reset clears its acknowledge,
+which its sender could take as the end of a handshake. The status sender
+therefore restarts and waits 31 cycles when ``hresetn`` is seen, as it does
+after a core reset. The configuration sender runs on the slower clock, so the
+core always sees its request low before it can rise again, and a send lost to a
+core reset is repeated when the core asks for its configuration. Outside a
+block, the ingress holds both readies low for the cycle after a configuration
+is captured, because they would otherwise be loaded from the copy of ENABLE
+that the capture replaces. Crossing paths are bounded by
 ``set_max_delay -ignore_clock_latency 0.937`` with ``set_false_path -hold``,
 never by a clock group.
 
