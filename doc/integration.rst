@@ -93,8 +93,9 @@ Resets
 ======
 
 ``core_rst_n`` may be asserted and released at any time, because it is
-synchronized inside. The core's flops are reset synchronously, so
-``core_clk`` must run for at least 4 cycles while ``core_rst_n`` is low. The
+synchronized inside. The core's flops are reset synchronously, so hold
+``core_rst_n`` low for at least two ``core_clk`` periods while ``core_clk``
+runs. The
 same reset must also reset the geometry pipe's two senders, so that both
 streams restart with the first beat of the same block. A core reset drops every
 block in flight, and ``pb_valid`` can fall without its beat being taken, which

@@ -222,6 +222,9 @@ independently. After a stream's last beat its ready stays low until the block
 has ended and the next block can be accepted. A new block is accepted only while the core's copy of
 ``CTRL.ENABLE`` is 1 and a frame is free. Up to 8 blocks are held at once. A
 block whose first beat has been taken, on either stream, is always taken whole.
+The compactor raises ``vin_ready``, ``tin_ready`` and ``pb_valid`` without
+waiting for the other side, so your senders may wait for ready and your writer
+for ``pb_valid``.
 
 V is the number of vertex beats kept (1 to 64) and N the number of triangle
 beats kept (1 to 128). Each stream carries at least its last beat, so a block
@@ -407,19 +410,19 @@ beats, and no latency is specified. A block is processed in P = ceil(16 / ``NUM_
 p covers tiles p x ``NUM_LANES`` to (p + 1) x ``NUM_LANES`` - 1, up to tile
 15. G is the number of 8-entry groups up to the highest index that the block
 keeps, floor(m / 8) + 1 for the highest kept index m, counting indices at or
-above V. G is 0 if no triangle touches a tile. Each pass takes
+above V. G is 0 if no triangle touches a tile. Each pass takes at most
 max(N, ``NUM_LANES`` x G) cycles.
 
-For a run of equal blocks with the writer always ready, a block enters every
-T cycles, where T is the largest of these:
+For a run of equal blocks with the writer always ready, a block enters at
+least every T cycles, where T is the largest of these:
 
 * the passes, P x max(N, ``NUM_LANES`` x G)
 * the output, the block's beats, the sum over t of 1 + IBt + Vt
 * the input, the larger of the vertex and triangle beat counts, dropped beats
-  included
+  included, plus one
 
-The union unit also needs about N + 16 cycles per block, which sets T only for
-blocks of few triangles.
+The union unit also needs N + 17 cycles per block, and at least 20, which sets
+T only for blocks of few triangles.
 
 .. list-table:: Throughput figures (``NUM_LANES`` = 8)
    :header-rows: 1
@@ -469,7 +472,7 @@ Registers
      - 0
      - [0] IDLE, no block in the ingress, no frame in use and the output empty.
        [1] ENABLED, the core's copy of ``CTRL.ENABLE``. [7:4] FRAMES, frames in
-       use (0 to 8). Other bits read 0.
+       use (0 to 8), each from its block's first beat until its release. Other bits read 0.
    * - 0x0C
      - ``BLOCKS``
      - RO
@@ -523,7 +526,10 @@ Every send from the register file to the core carries ``CTRL.ENABLE`` and
 ``OUT_BASE`` together. The register file sends after every write of ``CTRL``
 or ``OUT_BASE``, once when its own reset ends, and when the core asks after a
 core reset. If several writes come before a send, the core may skip the values
-in between, but it always ends with the last ones written.
+in between, but it always ends with the last ones written. At the rated clocks
+a configuration reaches the core within 16 ``hclk`` cycles of the write's data
+phase or of the end of a register-file reset, and within 32 ``hclk`` cycles of
+the end of a core reset.
 
 ``CTRL.ENABLE`` gates new blocks only. The core starts a new block only while
 its copy is 1, and a block whose first beat was taken is always taken whole.
@@ -555,8 +561,13 @@ Status
 The status registers are copies of counts that the core keeps. All five are
 taken in the same ``core_clk`` cycle and sent together, and the copies are
 refreshed at least once every 32 ``hclk`` cycles while neither side is in
-reset. ``BLOCKS`` counts a block when its frame is released, which can be
-before its last beats have left on ``pb_*``. ``STATUS`` IDLE = 1 means that
+reset. From the first refresh after the last reset of either side, a copy
+holds counts that the core had at most 32 ``hclk`` cycles before you read it.
+``BLOCKS`` counts a block when its frame is released. The release comes once
+the gather has issued all of the block's header and vertex beats and every pass
+over the block has ended, with its index beats past the lanes' buffers. At that
+point at most 134 of the block's beats can still wait for ``pb_ready``, so a
+block of 134 beats or fewer can be counted before any of its beats has left. ``STATUS`` IDLE = 1 means that
 every block taken has been written out. A copy in which ``BLOCKS`` includes a
 block also includes all of that block's errors in ``ERRORS``.
 
@@ -607,9 +618,9 @@ time.
 Core reset
 ----------
 
-``core_rst_n`` held low for one ``core_clk`` period or longer is a valid core
-reset. It passes through a two-flop synchronizer. ``vin_ready``,
-``tin_ready`` and ``pb_valid`` are low after the third ``core_clk`` edge that
+Hold ``core_rst_n`` low for at least two ``core_clk`` periods while
+``core_clk`` runs. The reset passes through a two-flop synchronizer.
+``vin_ready``, ``tin_ready`` and ``pb_valid`` are low after the third ``core_clk`` edge that
 follows the fall (the fourth when the first stage resolves late), and the rest
 of the core enters reset one edge later. They stay low until the core leaves
 reset. A beat can therefore still move at the first three edges, and it is
@@ -640,8 +651,9 @@ Register-file reset
 
 At every ``hclk`` edge at which ``hresetn`` is low, ``CTRL``, ``OUT_BASE`` and
 the status copies return to 0, and no transfer is taken. A write whose data
-phase ends at such an edge is lost, and an ERROR response is cut short. While
-``hresetn`` is low, ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0. The first
+phase ends at such an edge is lost, and an ERROR response is cut short. From
+the first ``hclk`` edge at which ``hresetn`` is low until it rises,
+``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0. The first
 transfer after ``hresetn`` rises is decoded normally.
 
 The core keeps its configuration and its blocks. It ignores the configuration
