@@ -7,8 +7,8 @@ pipe abuts its west edge, and the parameter-buffer writer sits across the
 tiling unit from its east edge. The block is a 317.614 x 211.680 um rectangle
 (67,232.5 um2), fixed since RTL freeze. The views that you receive come from
 the kit-update ECO of the frozen layout (section Kit update), and they are
-built as section Views describes. The figures below are those of release 1.2, from
-its sign-off runs ``full12`` and ``eco12`` (``runs/12_monitor.rst``).
+built as section Views describes. The figures below are those of release 1.3,
+from its sign-off runs ``full13`` and ``eco13`` (``runs/13_crossings.rst``).
 
 Ports and budgets
 =================
@@ -73,14 +73,14 @@ Clocks
 clock, at 400 MHz. The two clocks are asynchronous, and every crossing between
 them is inside the block, so you need no phase relation between them. In the
 ``shift`` mode both run at 100 MHz from their own ports. The block's own trees
-give ``core_clk`` a mean arrival at the registers of about 369 ps at SS and
-221 ps at FF, and ``hclk`` about 111 ps at SS (sign-off of release 1.2's
-frozen layout, full12). After the ECO ``core_clk`` arrives at 376 ps at SS and
-225 ps at FF, and ``hclk`` at 112 ps at SS (eco12). The Liberty views carry
+give ``core_clk`` a mean arrival at the registers of about 387 ps at SS and
+231 ps at FF, and ``hclk`` about 110 ps at SS (sign-off of release 1.3's
+frozen layout, full13). After the ECO ``core_clk`` arrives at 393 ps at SS and
+235 ps at FF, and ``hclk`` at 111 ps at SS (eco13). The Liberty views carry
 these as the clock's latency to the port registers.
 
-Inside the block the worst hold slack after the ECO is 7.1 ps at FF and
-12.8 ps at SS (eco12). The Liberty views carry only the ports' arcs, so a flat
+Inside the block the worst hold slack after the ECO is 7.6 ps at FF and
+14.0 ps at SS (eco13). The Liberty views carry only the ports' arcs, so a flat
 timing run of the top level, which reads the block's netlist and SPEF with the
 top's own clock arrival and on-chip variation, judges those internal paths
 again and can find less margin than the block's own sign-off. The sign-off
@@ -153,7 +153,7 @@ The block holds 19 SRAM macros of the PDK. They come as abstracts with a
 typical timing view only, and no layout. The GDS carries them as empty cells,
 and every timing and power figure that rests on them is an estimate. Sign-off
 adds the fixed power below to each macro's Liberty power (195.1 mW for the 19
-macros in all, run eco12), and the hand-off's ``macro_power.csv`` gives both
+macros in all, run eco13), and the hand-off's ``macro_power.csv`` gives both
 parts for each instance.
 
 .. list-table::
@@ -196,13 +196,13 @@ measured figures in ``block_power.txt``.
    :header-rows: 1
 
    * - Figure
-     - Frozen layout (full12)
-     - ECO layout (eco12)
+     - Frozen layout (full13)
+     - ECO layout (eco13)
    * - Power at the workload
-     - 214.0 mW
-     - 214.6 mW
+     - 213.8 mW
+     - 214.5 mW
    * - Static drop, VDD
-     - 1.69 % (11.9 mV)
+     - 1.69 % (11.8 mV)
      - 1.69 %
    * - Static drop, VSS
      - 1.69 % (11.8 mV)
@@ -444,8 +444,8 @@ Kit update
 The late kit update bans every xp33-drive cell at every Vt, and the AOI333 and
 OAI333 cells, and raises wire capacitance by 12 % on M1 to M3 and 8 % on M4 to
 M7. The views come from an ECO on the frozen routed database that replaced
-each of the 38,229 banned instances of release 1.2's frozen layout. Of
-these, 34,605 took the same function at an allowed drive in place, and 3,624
+each of the 38,482 banned instances of release 1.3's frozen layout. Of
+these, 34,744 took the same function at an allowed drive in place, and 3,738
 of functions that exist only at the xp33 drive became small groups of allowed
 cells. The outline, pins, macros,
 keep-out and power grid are as frozen. ``changed_instances.tsv`` lists every
@@ -528,15 +528,15 @@ files are now written one corner at a time.
    * - Clock
      - Mean arrival at the registers, SS / TT / FF
    * - ``core_clk``
-     - 375.4 / 279.4 / 225.0 ps
+     - 393.1 / 292.1 / 234.6 ps
    * - ``hclk``
-     - 111.6 / 81.8 / 64.8 ps
+     - 111.0 / 81.5 / 64.7 ps
 
 ``make handoff`` times the files of SS and FF in an OpenSTA session that reads
 only the netlist, the hand-off SPEF, the Liberty of the kit's cells and of the
 macros at that corner, and the file. It fails unless every worst slack is
 within 1 ps of sign-off's. The figures below are against sign-off's run
-``eco12`` of release 1.2's ECO. Only the setup at FF differs, by 0.037 ps.
+``eco13`` of release 1.3's ECO. Only the setup at FF differs, by 0.074 ps.
 
 .. list-table::
    :header-rows: 1
@@ -547,25 +547,25 @@ within 1 ps of sign-off's. The figures below are against sign-off's run
      - Hold, sign-off
      - Hold, OpenSTA
    * - ``func`` at SS
-     - 69.829 ps
-     - 69.829 ps
-     - 12.772 ps
-     - 12.772 ps
+     - 69.924 ps
+     - 69.924 ps
+     - 14.004 ps
+     - 14.004 ps
    * - ``func`` at FF
-     - 230.015 ps
-     - 230.052 ps
-     - 7.127 ps
-     - 7.127 ps
+     - 248.229 ps
+     - 248.303 ps
+     - 7.592 ps
+     - 7.592 ps
    * - ``shift`` at SS
-     - 339.149 ps
-     - 339.149 ps
-     - 12.772 ps
-     - 12.772 ps
+     - 333.851 ps
+     - 333.851 ps
+     - 14.004 ps
+     - 14.004 ps
    * - ``shift`` at FF
-     - 414.131 ps
-     - 414.131 ps
-     - 7.127 ps
-     - 7.127 ps
+     - 412.534 ps
+     - 412.534 ps
+     - 7.592 ps
+     - 7.592 ps
 
 Two inputs must be as sign-off reads them. The SPEF is sign-off's own
 extraction, because the ECO's report extraction reads the same rules but

@@ -4,7 +4,7 @@ Runs
 Each run below decided something. Its record gives the cause, the change and the
 report lines. Setup is at SS and hold at FF, on global-route parasitics up to
 run I and on extracted parasitics from run J on. Cell area and utilization are
-at placement, except for runs J, L, N, P and Q, where they are taken from the
+at placement, except for runs J, L, N, P, Q and R, where they are taken from the
 routed database (fill and taps left out). Utilization counts cells and macros over the
 die less the keep-out, as the floorplan check does.
 
@@ -220,6 +220,17 @@ die less the keep-out, as the floorplan check does.
      - 14950.2
      - 53.3
      - 51e599a
+   * - R
+     - ``13_crossings.rst``
+     - hold ECO, GDS and views
+     - 97.2
+     - 0.0
+     - 9.5
+     - 0
+     - 0
+     - 15020.3
+     - 53.4
+     - 8ffb13c
 
 Run 0 is the committed flow, before this series. It timed ``scan_en`` to every
 SE pin for setup. Runs A to L read the functional constraints with the setup
@@ -266,3 +277,9 @@ its routed database, the hand-off abstract with the keep-out open and its
 check, the sign-off runs ``full12`` and ``eco12`` (``--record``), and
 ``make signoff`` from a clean clone of commit 1379af6, whose release runs
 (``rel12c-full``, ``rel12c-eco``) failed on the mutant bar alone.
+
+``13_crossings.rst`` records release 1.3: the two crossing races of release
+1.2 and their mends, the bench's three new tests and failing cases, the
+frozen design rebuilt from the new netlist as run R with release 1.2's flow,
+the kit-update ECO on its routed database, and the runs of record ``full13``
+and ``eco13`` (``--record``).
