@@ -236,8 +236,9 @@ CI
 --
 
 ``HOME=<empty folder> .ci/run`` passed in a fresh clone of commit c2c3687 in
-647 s, while ``make signoff`` shared the machine. Its mutant check read the
-same draw and survivors as the runs of record.
+647 s, while ``make signoff`` shared the machine, and of commit 4036a10 in
+752 s, alone. Its mutant check read the same draw and survivors as the runs
+of record.
 
 Not done
 --------
